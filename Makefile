@@ -194,7 +194,7 @@ CLOCK_REPORT := $(BUILD)/reports/clock_report.txt
 
 clock-report: $(CLOCK_REPORT_DEF)
 	@mkdir -p $(dir $(CLOCK_REPORT)) && rm -f $(CLOCK_REPORT)
-	@status=0; $(foreach corner,SS FF,$(TIMING_ENV) CORNER=$(corner) LIBS='$(call corner_libs,$(corner))' \
+	@status=0; $(foreach corner,SS TT FF,$(TIMING_ENV) CORNER=$(corner) LIBS='$(call corner_libs,$(corner))' \
 	  DEF=$< ROUTED=$(CLOCK_REPORT_ROUTED) REPORT=$(CLOCK_REPORT) CLOCK_LIMITS='$(CLOCK_REPORT_LIMITS)' CLOCK_ROOTS='$(CLOCK_REPORT_ROOTS)' \
 	  $(TIMER) scripts/clock_report.tcl > $(BUILD)/reports/clock_report_$(corner).log 2>&1 || status=1;) \
 	cat $(CLOCK_REPORT); exit $$status

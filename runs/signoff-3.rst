@@ -35,8 +35,10 @@ The run rebuilt the design from an empty build folder with the BIST state regist
    aspect ratio, 1.201, 1.1 to 1.3
    scan chains, 12 of 861 and 862 flops and 2 lockups, within 8 flops
    clk insertion and skew at SS, 278 to 299 ps and 21.1 ps, 350 ps and 80 ps
+   clk insertion and skew at TT, 200 to 220 ps and 19.3 ps, 350 ps and 80 ps
    clk insertion and skew at FF, 157 to 176 ps and 18.9 ps, 350 ps and 80 ps
    clk_reg insertion and skew at SS, 375 to 381 ps and 6.1 ps, 420 ps and 80 ps
+   clk_reg insertion and skew at TT, 265 to 270 ps and 4.9 ps, 420 ps and 80 ps
    clk_reg insertion and skew at FF, 201 to 205 ps and 4.3 ps, 420 ps and 80 ps
    SLVT share, 2.1% (1279 of 60409 cells), 35%
    chain shift on the final netlist, all 12 chains, every bit
@@ -45,3 +47,5 @@ The run rebuilt the design from an empty build folder with the BIST state regist
    equivalence of the final netlist with the RTL, proved in 27 s, proof
 
 The placed cell count is 28% over the planning figure of 47,000. The synthesized design is 30% over the plan's estimate, mostly in the packer, and timing repair added about 9,600 cells, most of them hold buffers on scan and SRAM paths. It stays far below the sign-off ceiling.
+
+The TT rows of the clock report were added by a later run of ``make clock-report`` on the same routed layout of commit bb00cda, once the report covered the typical corner as well; its SS and FF rows were unchanged.
