@@ -10,13 +10,21 @@ module shift_tb;
 
   slice_encoder dut (.*);
 
+  // written by scripts/shift_sim from the chain order file: the output of every
+  // chain element, in the file's order
+  shift_peek peek ();
+
   always #(CLK_HALF) clk = ~clk;
 
   logic [11:0] pattern [0:MAX_CYCLES-1];
   string       pattern_file;
   string       record_file;
+  string       peek_file;
   int          cycles;
   int          record;
+  int          peek_from;
+  int          peeks;
+  int          peek_stream;
   logic [31:0] readback;
 
   initial begin
@@ -28,6 +36,18 @@ module shift_tb;
     record = $fopen(record_file, "w");
     if (record == 0) begin
       $fatal(1, "cannot write %s", record_file);
+    end
+    // optional: the chain elements' outputs after shift edges peek_from to peek_from + peeks - 1
+    peeks = 0;
+    peek_from = 0;
+    if ($value$plusargs("peek=%s", peek_file)) begin
+      if (!$value$plusargs("peek_from=%d", peek_from) || !$value$plusargs("peeks=%d", peeks)) begin
+        $fatal(1, "+peek=FILE needs +peek_from=N and +peeks=N");
+      end
+      peek_stream = $fopen(peek_file, "w");
+      if (peek_stream == 0) begin
+        $fatal(1, "cannot write %s", peek_file);
+      end
     end
 
     // TAP out of reset with tms high
@@ -56,12 +76,20 @@ module shift_tb;
     for (int k = 1; k <= cycles; k++) begin
       @(negedge clk);
       $fwrite(record, "%b\n", scan_out);
+      if (peeks > 0 && k >= peek_from && k < peek_from + peeks) begin
+        // 1 ns into the low phase, once the lockup latches have opened
+        #1ns;
+        peek.write(peek_stream);
+      end
       if (k < cycles) begin
         scan_in = pattern[k];
       end
     end
     scan_en = 1'b0;
     $fclose(record);
+    if (peeks > 0) begin
+      $fclose(peek_stream);
+    end
     $display("SHIFT DONE %0d cycles", cycles);
     $finish;
   end
