@@ -178,7 +178,7 @@ check-floorplan: $(PLACE_DIR)/placed.odb
 	  --outline $(FLOORPLAN_DIR)/outline.json --config flow/config.mk \
 	  $(foreach lef,$(filter %/fakeram_256x64.lef %/fakeram7_64x28.lef,$(LEFS)),--lef $(lef)) $(CHAIN_CHECK)
 
-# insertion and skew of each clock at both corners, on the latest layout
+# insertion and skew of each clock at each corner, on the latest layout
 corner_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz \
                 INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
                 SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(group))) \

@@ -49,21 +49,24 @@ foreach clock [get_clocks *] {
   set name [get_name $clock]
   set times {}
   set macros {}
-  set half [expr { [get_property $clock period] / 2.0 }]
+  set unreached 0
   foreach pin [all_registers -clock $name -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if { [get_full_name $cell] in $roots
          || ([dict exists $claimed [get_full_name $pin]] && [dict get $claimed [get_full_name $pin]] ne $name) } {
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
-    if { $arrival eq "" } {
+    # the earlier of the two edges at the pin is the one that the clock's own
+    # rising edge launched: the rise at a pin in phase with the clock, the fall
+    # at a pin behind an inversion; an arrival is never folded by the half
+    # period, so a late tree reads late
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if { $rise eq "" || $fall eq "" } {
+      incr unreached
       continue
     }
-    # a register behind an inverted clock sees the falling edge at its pin
-    if { $arrival >= $half } {
-      set arrival [expr { $arrival - $half }]
-    }
+    set arrival [expr { min($rise, $fall) }]
     if { [string match fakeram* [get_property [get_property $cell liberty_cell] name]] } {
       lappend macros $arrival
     } else {
@@ -83,11 +86,14 @@ foreach clock [get_clocks *] {
   set verdict ""
   if { [dict exists $limits $name] } {
     lassign [dict get $limits $name] insertion_limit skew_limit
-    set ok [expr { $high <= $insertion_limit && $high - $low <= $skew_limit }]
+    set ok [expr { $high <= $insertion_limit && $high - $low <= $skew_limit && $unreached == 0 }]
     set verdict [format "limits %s/%s %s" $insertion_limit $skew_limit [expr { $ok ? "PASS" : "FAIL" }]]
     if { !$ok } {
       incr failed
     }
+  }
+  if { $unreached > 0 } {
+    append verdict [format " (%d clock pins without an arrival)" $unreached]
   }
   puts $stream [format "%-5s %-8s sinks %5d  insertion %6.1f to %6.1f ps, mean %6.1f  skew %5.1f ps  %s" \
     $::env(CORNER) $name [llength $times] $low $high $mean [expr { $high - $low }] $verdict]
