@@ -36,7 +36,7 @@ ci-floorplan: gpl-check
 	  --chains $(PLACE_DIR)/scan_chains.txt
 
 ci-docs:
-	$(PYTHON) scripts/check_docs doc/*.rst tb/README.rst model/README.rst tests/netlist/README.rst
+	$(PYTHON) scripts/check_docs doc/*.rst tb/README.rst model/README.rst tests/netlist/README.rst tests/faults/README.rst
 
 # early static drop on a placed layout with the workload's power estimate
 DROP_ODB ?= $(BUILD)/cts/cts.odb

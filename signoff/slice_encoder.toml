@@ -156,3 +156,74 @@ macro_mw.fakeram7_64x28 = 0.555
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "build/slice_encoder/floorplan/power_sources.toml"
+
+# planted faults: each damages one input of one of the project's own checks, in
+# a copy of the project and its build, and that check must fail on it; the
+# patches and tests/faults/damage.py say what each one breaks
+[[fault]]
+name = "routing_layer"
+patch = "tests/faults/routing_layer.patch"
+command = "make --no-print-directory check-floorplan -o build/slice_encoder/place/placed.odb FLOORPLAN_CHECK_DEF=build/slice_encoder/route/final.def"
+says = "FAIL routing layers"
+needs = ["build/slice_encoder/route/final.def"]
+
+[[fault]]
+name = "clock_tree_weak"
+build = "python3 tests/faults/damage.py clock-buffers build/slice_encoder/route/final.def"
+command = "make --no-print-directory clock-report -o build/slice_encoder/route/final.def CLOCK_REPORT_ROUTED=0"
+says = "limits 350/80 FAIL"
+needs = ["build/slice_encoder/route/final.def"]
+
+[[fault]]
+name = "slvt_everywhere"
+build = "python3 tests/faults/damage.py vt build/slice_encoder/route/final.def"
+command = "make --no-print-directory slvt-share -o build/slice_encoder/route/final.def"
+says = "FAIL slvt share"
+needs = ["build/slice_encoder/route/final.def"]
+
+[[fault]]
+name = "chain_order"
+build = "python3 tests/faults/damage.py swap-chain build/slice_encoder/place/scan_chains.txt"
+command = "make --no-print-directory shift-sim"
+says = "elements not where the file puts them"
+needs = ["build/slice_encoder/route/final.v", "build/slice_encoder/place/scan_chains.txt"]
+
+[[fault]]
+name = "table_stuck_bit"
+patch = "tests/faults/table_stuck_bit.patch"
+command = "make --no-print-directory bist-sim"
+says = "bist: FAIL"
+needs = ["build/slice_encoder/route/final.v"]
+
+[[fault]]
+name = "enc_valid_reset"
+patch = "tests/faults/enc_valid_reset.patch"
+command = "make --no-print-directory reset-xcheck XCHECK_NETLISTS=build/slice_encoder/route/final.v"
+says = "enc_valid x in"
+needs = ["build/slice_encoder/route/final.v"]
+
+[[fault]]
+name = "tdo_inverted"
+patch = "tests/faults/tdo_inverted.patch"
+command = "make --no-print-directory equivalence EQ_NETLIST=build/slice_encoder/route/final.v"
+says = ": exit 1 after"
+needs = ["build/slice_encoder/route/final.v"]
+
+[[fault]]
+name = "reg_phase_unconstrained"
+patch = "tests/faults/reg_phase_unconstrained.patch"
+command = "make --no-print-directory gpl-check -o build/slice_encoder/place/global.odb"
+says = "FAIL unconstrained or unclocked endpoints"
+needs = ["build/slice_encoder/place/global.odb"]
+
+[[fault]]
+name = "slot_formula"
+patch = "tests/faults/slot_formula.patch"
+command = "make --no-print-directory model"
+says = "FAIL line_store_slots"
+
+[[fault]]
+name = "doc_underline"
+patch = "tests/faults/doc_underline.patch"
+command = "make --no-print-directory ci-docs"
+says = "FAIL doc/index.rst"

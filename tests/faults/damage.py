@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+"""Deliberate test bugs in built files, for the planted faults of the sign-off run.
+
+Each subcommand damages one built file in place, in the copy of the project
+that the run makes, so that one of the project's own checks must fail on it.
+
+  swap-chain FILE         swaps the flops at positions 5 and 6 of chain 0 in the
+                          chain order file, as if the stitcher had written them
+                          in the wrong order
+  vt FILE                 turns every LVT cell of a DEF into its SLVT twin
+  clock-buffers FILE      makes every clock tree buffer of a DEF a BUFx2
+"""
+
+import re
+import sys
+
+
+def swap_chain(path):
+    with open(path) as stream:
+        lines = stream.read().split("\n")
+    rows = {}
+    for number, line in enumerate(lines):
+        fields = line.split()
+        if len(fields) == 5 and fields[0] == "0" and fields[1] in ("5", "6"):
+            rows[fields[1]] = (number, fields)
+    if set(rows) != {"5", "6"}:
+        sys.exit("damage: chain 0 has no flops at positions 5 and 6 in %s" % path)
+    (first, a), (second, b) = rows["5"], rows["6"]
+    a[2], b[2] = b[2], a[2]
+    lines[first], lines[second] = " ".join(a), " ".join(b)
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines))
+
+
+def rename(path, pattern, replacement):
+    with open(path) as stream:
+        text = stream.read()
+    text, count = re.subn(pattern, replacement, text)
+    if count == 0:
+        sys.exit("damage: nothing matched %s in %s" % (pattern, path))
+    with open(path, "w") as stream:
+        stream.write(text)
+    print("damage: %d changes in %s" % (count, path))
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    command, path = sys.argv[1:]
+    if command == "swap-chain":
+        swap_chain(path)
+    elif command == "vt":
+        rename(path, r"(- \S+ \w+_ASAP7_75t_)L ", r"\1SL ")
+    elif command == "clock-buffers":
+        rename(path, r"(- clkbuf\S* )BUFx\w+_ASAP7_75t_L ", r"\1BUFx2_ASAP7_75t_L ")
+    else:
+        sys.exit(__doc__)
+
+
+if __name__ == "__main__":
+    main()
