@@ -52,7 +52,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(FLOW_TOOL_VARS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan gpl place cts grt route final gds picture picture-routed check-floorplan \
+.PHONY: all synth floorplan gpl place cts grt route eco final gds picture picture-routed check-floorplan \
         clock-report slvt-share signoff clean FORCE
 all: place
 
@@ -140,11 +140,40 @@ $(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/global.odb
 	$(call timed,$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,detailed route,$(ROUTE_DIR))
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
+# ECO on the routed database: a session for each mode in turn times it on
+# extracted wires at both corners and repairs only what misses the margins, so
+# a layout that meets them passes through unchanged (flow/eco.tcl)
+ECO_DIR := $(BUILD)/eco
+ECO_MODES ?= func capture shift bist
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+ECO_THREADS ?= $(NUM_CORES)
+ECO_FILL_CELLS := $(foreach vt,L SL R,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+ECO_ENV = $(TIMING_ENV) SLOW_LIBS='$(call corner_libs,SS)' FAST_LIBS='$(call corner_libs,FF)' ECO_DIR=$(ECO_DIR) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_THREADS=$(ECO_THREADS) \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.25 \
+  FILL_CELLS='$(ECO_FILL_CELLS)' DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/inputs.sha256 FORCE
+	$(call stamp,$(ROUTE_DIR)/inputs.sha256 flow/eco.tcl $(foreach mode,$(ECO_MODES),constraints/$(mode).sdc),$(ECO_MODES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_THREADS))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256 $(ROUTE_DIR)/routed.odb
+	@rm -f $(ECO_DIR)/*.txt $(ECO_DIR)/*.odb $(ECO_DIR)/*.spef $(ECO_DIR)/*.rpt $(ECO_DIR)/*.log
+	@start=$$(date +%s); input=$(ROUTE_DIR)/routed.odb; \
+	for mode in $(ECO_MODES); do \
+	  $(ECO_ENV) ECO_MODE=$$mode MODE_SDC=constraints/$$mode.sdc ECO_IN=$$input ECO_OUT=$(ECO_DIR)/$$mode.odb \
+	    $(TIMER) flow/eco.tcl > $(ECO_DIR)/$$mode.log 2>&1 || { tail -20 $(ECO_DIR)/$$mode.log; exit 1; }; \
+	  grep -h "^$$mode " $(ECO_DIR)/$$mode.txt; input=$(ECO_DIR)/$$mode.odb; \
+	done; cp $$input $@; echo "eco: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/elapsed.txt
+
+eco: $(ECO_DIR)/eco.odb
+
 # final database, DEF and netlist (written ahead of extraction), then the GDS
 final: $(ROUTE_DIR)/final.def
 gds: $(ROUTE_DIR)/final.gds
 
-$(ROUTE_DIR)/final.def: $(ROUTE_DIR)/routed.odb
+$(ROUTE_DIR)/final.def: $(ECO_DIR)/eco.odb
+	cp $< $(FLOW_RESULTS)/5_route.odb
 	$(call timed,$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,final report,$(ROUTE_DIR))
 	cp $(FLOW_RESULTS)/6_final.v $(ROUTE_DIR)/final.v
 	cp $(FLOW_RESULTS)/6_final.def $@

@@ -227,3 +227,10 @@ name = "doc_underline"
 patch = "tests/faults/doc_underline.patch"
 command = "make --no-print-directory ci-docs"
 says = "FAIL doc/index.rst"
+
+[[fault]]
+name = "eco_report_lost"
+patch = "tests/faults/eco_report_lost.patch"
+command = "make --no-print-directory eco -o build/slice_encoder/route/routed.odb ECO_HOLD_MARGIN=20 ECO_MODES=func ECO_DIR=build/slice_encoder/eco-fault"
+says = "ECO FAIL"
+needs = ["build/slice_encoder/route/routed.odb"]

@@ -1,0 +1,208 @@
+# ECO on the routed database, one mode a session.
+#
+# The mode's constraints are timed at the slow and fast corners on parasitics
+# extracted from the routed wires. If the worst setup and hold slacks meet the
+# ECO margins, the database passes through unchanged. Otherwise timing repair
+# runs on the misses, only new and resized cells are placed (every other cell
+# is locked), the wires of every net whose pins were added, resized, moved or
+# removed are destroyed, those nets alone are routed again (global routing
+# inside an incremental session, then detailed routing), and the rows are
+# filled again. The slacks before and after, the cells changed and the nets
+# routed again are written to ECO_DIR/MODE.txt.
+#
+# Environment: ECO_IN, ECO_OUT, ECO_DIR, ECO_MODE, MODE_SDC, SLOW_LIBS,
+# FAST_LIBS, LAYER_RC, RCX_RULES, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps),
+# ECO_THREADS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER,
+# ROUTING_LAYER_ADJUSTMENT, FILL_CELLS, DONT_USE_CELLS.
+
+set mode $::env(ECO_MODE)
+set dir $::env(ECO_DIR)
+set summary [open $dir/$mode.txt w]
+proc say { text } {
+  puts $::summary $text
+  puts $text
+}
+
+set_thread_count $::env(ECO_THREADS)
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+
+# the tree is built, so the constraints see propagated clocks
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_RC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# the timer takes extracted parasitics only through a SPEF file
+proc extract_and_read { name } {
+  set spef $::dir/$::mode.$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+proc slacks { } {
+  return [list [worst_slack -max -corner slow] [worst_slack -max -corner fast] \
+            [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+}
+
+proc report_slacks { label values } {
+  lassign $values setup_slow setup_fast hold_slow hold_fast
+  say [format "%-6s %-8s setup %7.1f ps (slow) %7.1f ps (fast)  hold %7.1f ps (slow) %7.1f ps (fast)" \
+         $::mode $label $setup_slow $setup_fast $hold_slow $hold_fast]
+}
+
+extract_and_read before
+set before [slacks]
+report_slacks before $before
+lassign $before setup_slow setup_fast hold_slow hold_fast
+set setup_worst [expr { min($setup_slow, $setup_fast) }]
+set hold_worst [expr { min($hold_slow, $hold_fast) }]
+set setup_miss [expr { $setup_worst < $::env(ECO_SETUP_MARGIN) }]
+set hold_miss [expr { $hold_worst < $::env(ECO_HOLD_MARGIN) }]
+
+if { !$setup_miss && !$hold_miss } {
+  say [format "%-6s meets the margins (setup %s ps, hold %s ps): no change" $mode \
+         $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
+  close $summary
+  file copy -force $::env(ECO_IN) $::env(ECO_OUT)
+  exit 0
+}
+
+# the filler cells come out first, so that repair finds room; every other
+# instance is noted as it stands: master, location, status and nets
+remove_fillers
+set known {}
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$iterm isSpecial] } {
+      lappend nets [$net getName]
+    }
+  }
+  dict set known [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+                                    [$inst getPlacementStatus] $nets]
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_LAYER_ADJUSTMENT)
+global_route -start_incremental
+
+if { $setup_miss } {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_gate_cloning
+}
+if { $hold_miss } {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+# only the new and resized cells move
+set added {}
+set resized {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $known $name] } {
+    lappend added $inst
+    continue
+  }
+  lassign [dict get $known $name] master location status
+  if { [[$inst getMaster] getName] ne $master } {
+    lappend resized $inst
+  } elseif { $status eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets whose pins were added, resized, moved or removed
+set touched {}
+foreach inst [concat $added $resized] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$iterm isSpecial] } {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set moved 0
+set removed 0
+dict for {name item} $known {
+  lassign $item master location status nets
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    incr removed
+  } elseif { [$inst getLocation] eq $location } {
+    continue
+  } else {
+    incr moved
+  }
+  foreach net $nets {
+    dict set touched $net 1
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+say [format "%-6s cells added %d, resized %d, removed %d, moved %d; nets routed again %d" $mode \
+       [llength $added] [llength $resized] $removed $moved $rerouted]
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $dir/$mode.drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+
+# the routed result must be clean: the rule check of the whole layout, which
+# also counts markers between cells and fixed shapes that the router leaves
+# out, must write an empty report; a missing report fails like a violation
+set report $dir/$mode.check.rpt
+drt::check_drc -output_file $report
+set markers -1
+if { [file exists $report] } {
+  set markers 0
+  set stream [open $report r]
+  foreach line [split [read $stream] "\n"] {
+    if { [string trim $line] ne "" } {
+      incr markers
+    }
+  }
+  close $stream
+}
+
+extract_and_read after
+set after [slacks]
+report_slacks after $after
+if { $markers < 0 } {
+  say [format "%-6s no rule check report %s: ECO FAIL" $mode $report]
+} elseif { $markers > 0 } {
+  say [format "%-6s %d lines in the rule check report %s: ECO FAIL" $mode $markers $report]
+} else {
+  say [format "%-6s the rule check report is empty: no violation" $mode]
+}
+close $summary
+write_db $::env(ECO_OUT)
+exit [expr { $markers != 0 }]
