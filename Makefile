@@ -145,7 +145,11 @@ $(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/global.odb
 # a layout that meets them passes through unchanged (flow/eco.tcl)
 ECO_DIR := $(BUILD)/eco
 ECO_MODES ?= func capture shift bist
-ECO_SETUP_MARGIN ?= 0
+# capture-mode paths across the core are repaired before routing on
+# estimated wires only, and reach 15 ps here on extracted wires (33 ps at
+# sign-off) against 31 ps in func; a 25 ps setup margin buys them back by
+# resizing a few cells. Hold needs no margin beyond the flow's own.
+ECO_SETUP_MARGIN ?= 25
 ECO_HOLD_MARGIN ?= 0
 ECO_THREADS ?= $(NUM_CORES)
 ECO_FILL_CELLS := $(foreach vt,L SL R,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
