@@ -15,5 +15,8 @@ Each row is one run of the flow that decided something. Slack is the worst figur
    signoff-1, 37fea7b, whole sign-off, -1.7 (capture), -1.8, +8.3, 0, 0, 8522, signoff-1.rst
    signoff-2, 57d8afe, whole sign-off, -2.9 (capture), -4.8, +6.9, 0, 0, 8536, signoff-2.rst
    signoff-3, bb00cda, SIGNOFF PASS, +32.8, 0, +13.2, 0, 0, 8610, signoff-3.rst
+   signoff-4, f7c8f4f, SIGNOFF PASS (release bars), +32.8, 0, +13.2, 0, 0, 8610, signoff-4.rst
+   eco-1, be3413d, layout and timing checks (b), +41.0, 0, +13.2, 0, 0, 8610, eco-1.rst
+   signoff-5, dd003dc, SIGNOFF PASS (recorded; then release bars), +41.0, 0, +13.2, 0, 0, 8610, signoff-5.rst
 
-Area is the placed standard-cell area with scan flops, without taps. (a) The first clock-tree run used the working tree between commits a117d77 and dfba786, with 5 lanes.
+Area is the placed standard-cell area with scan flops, without taps. (a) The first clock-tree run used the working tree between commits a117d77 and dfba786, with 5 lanes. (b) Run eco-1 set the ECO stage's setup margin to 25 ps on make's command line and left the RTL checks out; its goals check failed for want of the bench's figure.
