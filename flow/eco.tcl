@@ -1,20 +1,3 @@
-# ECO on the routed database, one mode a session.
-#
-# The mode's constraints are timed at the slow and fast corners on parasitics
-# extracted from the routed wires. If the worst setup and hold slacks meet the
-# ECO margins, the database passes through unchanged. Otherwise timing repair
-# runs on the misses, only new and resized cells are placed (every other cell
-# is locked), the wires of every net whose pins were added, resized, moved or
-# removed are destroyed, those nets alone are routed again (global routing
-# inside an incremental session, then detailed routing), and the rows are
-# filled again. The slacks before and after, the cells changed and the nets
-# routed again are written to ECO_DIR/MODE.txt.
-#
-# Environment: ECO_IN, ECO_OUT, ECO_DIR, ECO_MODE, MODE_SDC, SLOW_LIBS,
-# FAST_LIBS, LAYER_RC, RCX_RULES, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps),
-# ECO_THREADS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER,
-# ROUTING_LAYER_ADJUSTMENT, FILL_CELLS, DONT_USE_CELLS.
-
 set mode $::env(ECO_MODE)
 set dir $::env(ECO_DIR)
 set summary [open $dir/$mode.txt w]
@@ -34,7 +17,7 @@ foreach lib $::env(FAST_LIBS) {
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 
-# the tree is built, so the constraints see propagated clocks
+# mode constraints
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
@@ -69,6 +52,7 @@ set hold_worst [expr { min($hold_slow, $hold_fast) }]
 set setup_miss [expr { $setup_worst < $::env(ECO_SETUP_MARGIN) }]
 set hold_miss [expr { $hold_worst < $::env(ECO_HOLD_MARGIN) }]
 
+# a mode within its margins passes the database on untouched
 if { !$setup_miss && !$hold_miss } {
   say [format "%-6s meets the margins (setup %s ps, hold %s ps): no change" $mode \
          $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
@@ -77,8 +61,7 @@ if { !$setup_miss && !$hold_miss } {
   exit 0
 }
 
-# the filler cells come out first, so that repair finds room; every other
-# instance is noted as it stands: master, location, status and nets
+# cells as they stand, fillers out so that repair finds room
 remove_fillers
 set known {}
 foreach inst [$block getInsts] {
@@ -106,7 +89,7 @@ if { $hold_miss } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
-# only the new and resized cells move
+# only new and resized cells move
 set added {}
 set resized {}
 set locked {}
@@ -129,7 +112,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# nets whose pins were added, resized, moved or removed
+# nets to route again
 set touched {}
 foreach inst [concat $added $resized] {
   foreach iterm [$inst getITerms] {
@@ -176,9 +159,9 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
-# the routed result must be clean: the rule check of the whole layout, which
-# also counts markers between cells and fixed shapes that the router leaves
-# out, must write an empty report; a missing report fails like a violation
+# clean layout check
+# the rule check also counts markers between cells and fixed shapes, which the
+# router leaves out of its own count; a missing report fails like a violation
 set report $dir/$mode.check.rpt
 drt::check_drc -output_file $report
 set markers -1

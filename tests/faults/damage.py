@@ -1,20 +1,13 @@
 #!/usr/bin/env python3
-"""Deliberate test bugs in built files, for the planted faults of the sign-off run.
-
-Each subcommand damages one built file in place, in the copy of the project
-that the run makes, so that one of the project's own checks must fail on it.
-
-  swap-chain FILE         swaps the flops at positions 5 and 6 of chain 0 in the
-                          chain order file, as if the stitcher had written them
-                          in the wrong order
-  vt FILE                 turns every LVT cell of a DEF into its SLVT twin
-  clock-buffers FILE      makes every clock tree buffer of a DEF a BUFx2
-"""
+# deliberate test bugs in built files, for the planted faults
 
 import re
 import sys
 
+USAGE = "usage: damage.py swap-chain|vt|clock-buffers FILE"
 
+
+# flops 5 and 6 of chain 0 change places in the chain order file
 def swap_chain(path):
     with open(path) as stream:
         lines = stream.read().split("\n")
@@ -45,16 +38,18 @@ def rename(path, pattern, replacement):
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit(__doc__)
+        sys.exit(USAGE)
     command, path = sys.argv[1:]
     if command == "swap-chain":
         swap_chain(path)
     elif command == "vt":
+        # every LVT cell of a DEF becomes SLVT
         rename(path, r"(- \S+ \w+_ASAP7_75t_)L ", r"\1SL ")
     elif command == "clock-buffers":
+        # every clock tree buffer of a DEF becomes a BUFx2
         rename(path, r"(- clkbuf\S* )BUFx\w+_ASAP7_75t_L ", r"\1BUFx2_ASAP7_75t_L ")
     else:
-        sys.exit(__doc__)
+        sys.exit(USAGE)
 
 
 if __name__ == "__main__":
