@@ -216,7 +216,7 @@ The rate control loop reads the table in cycle 4 of every block period. Register
 
 A table write while the encoder runs a slice, or while words of the last slice are still on their way to the port, gets SLVERR and changes neither the table nor the stream. A write while the encoder is stopped gets OKAY and is used from the next slice on.
 
-While a BIST run is active the table belongs to the BIST, although ``STATUS.stopped`` stays 1. The host must wait until ``STATUS.bist_active`` is 0 before it reads or writes the table. The outcome of a table access during a run is free. A read may return test data, and a write may be lost.
+While a BIST run is active the table belongs to the BIST, although ``STATUS.stopped`` stays 1. The host must wait until ``STATUS.bist_active`` is 0 before it reads or writes the table. A ``RATE_TABLE`` read or write during a run gets SLVERR and changes nothing.
 
 Line store and rate buffer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
