@@ -18,5 +18,6 @@ Each row is one run of the flow that decided something. Slack is the worst figur
    signoff-4, f7c8f4f, SIGNOFF PASS (release bars), +32.8, 0, +13.2, 0, 0, 8610, signoff-4.rst
    eco-1, be3413d, layout and timing checks (b), +41.0, 0, +13.2, 0, 0, 8610, eco-1.rst
    signoff-5, dd003dc, SIGNOFF PASS (recorded; then release bars), +41.0, 0, +13.2, 0, 0, 8610, signoff-5.rst
+   signoff-6, 25a6f2a, SIGNOFF PASS (release bars), +41.0, 0, +13.2, 0, 0, 8610, signoff-6.rst
 
 Area is the placed standard-cell area with scan flops, without taps. (a) The first clock-tree run used the working tree between commits a117d77 and dfba786, with 5 lanes. (b) Run eco-1 set the ECO stage's setup margin to 25 ps on make's command line and left the RTL checks out; its goals check failed for want of the bench's figure.
