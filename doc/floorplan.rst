@@ -8,7 +8,7 @@ The SRAM macros have Liberty views at the typical corner only. Every figure belo
 Outline
 -------
 
-The core is sized for 53% utilization at the floorplan stage, macros included, at an aspect ratio of 1.2:1. The flow derives it from the synthesized cell area each time it runs.
+The outline was frozen with the netlist. The core was sized for 53% utilization at the floorplan stage, macros included, at an aspect ratio of 1.2:1, and rounded to whole rows (0.270 um) and sites (0.054 um). The core stands 2.160 um (8 rows, 40 sites) inside the die on every side. The flow's settings hold the resulting die and core as fixed figures (``DIE_AREA`` and ``CORE_AREA``), because the pins and the bump array that the chip relies on follow from them. A change of synthesis therefore moves the utilization, not the outline. The floorplan check holds the synthesized netlist to 53 +- 1% on the frozen core and fails when the die differs from the frozen one, and the limits cap the die area at 28,020 um\ :sup:`2`.
 
 .. table:: Core outline, planned and as built at commit bb00cda
 
@@ -22,6 +22,7 @@ The core is sized for 53% utilization at the floorplan stage, macros included, a
    core at 53% utilization                     23,800 um\ :sup:`2`  26,583 um\ :sup:`2`
    core outline                                169 x 141 um         178.686 x 148.770 um
    die outline                                                      183.006 x 153.090 um
+   die area                                                         28,016 um\ :sup:`2`
    ==========================================  ===================  ========================
 
 The die adds the margin between core and die on each side. Taps, the scan swap, the clock tree and timing repair raise the utilization of the finished layout to 59.5%.

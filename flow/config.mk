@@ -24,11 +24,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
-# floorplan: the outline comes from the synthesized area
+# floorplan: the outline was frozen with the netlist at 53% utilization and
+# 1.2:1, on whole rows and sites with a margin of 8 rows and 40 sites; the
+# bump array and the pins follow from it, so it must not move with synthesis
+export DIE_AREA = 0 0 183.006 153.090
+export CORE_AREA = 2.160 2.160 180.846 150.930
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
-export CORE_UTILIZATION_TARGET = 53
-export CORE_WIDTH_OVER_HEIGHT = 1.2
-export CORE_MARGIN_UM = 2
 export OUTLINE_JSON = $(STAGE_DIR)/floorplan/outline.json
 
 # macros

@@ -168,6 +168,13 @@ says = "FAIL routing layers"
 needs = ["build/slice_encoder/route/final.def"]
 
 [[fault]]
+name = "outline_moved"
+patch = "tests/faults/outline_moved.patch"
+command = "make --no-print-directory check-floorplan -o build/slice_encoder/place/placed.odb FLOORPLAN_CHECK_DEF=build/slice_encoder/route/final.def"
+says = "FAIL die"
+needs = ["build/slice_encoder/route/final.def"]
+
+[[fault]]
 name = "clock_tree_weak"
 build = "python3 tests/faults/damage.py clock-buffers build/slice_encoder/route/final.def"
 command = "make --no-print-directory clock-report -o build/slice_encoder/route/final.def CLOCK_REPORT_ROUTED=0"
