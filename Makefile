@@ -196,10 +196,13 @@ $(PICTURE): $(PLACE_DIR)/placed.odb scripts/picture.tcl
 
 picture-routed: $(ROUTED_PICTURE)
 
-$(ROUTED_PICTURE): $(ROUTE_DIR)/final.def scripts/picture.tcl
+# the routed block with its cells coloured by unit, for the README
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(ROUTED_PICTURE): $(ROUTE_DIR)/final.def scripts/unit_picture.py
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen LEFS='$(LEFS)' DEF=$(ROUTE_DIR)/final.def PNG=$@ ROUTED=1 \
-	  $(VIEWER) -gui -exit -no_splash scripts/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
+	$(PICTURE_PYTHON) scripts/unit_picture.py --def $< $(foreach lef,$(LEFS),--lef $(lef)) --png $@ \
+	  > $(ROUTE_DIR)/picture.log
 
 # --no-chains leaves the chain rule out
 CHAIN_CHECK ?= --chains $(PLACE_DIR)/scan_chains.txt
