@@ -25,3 +25,7 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(ROUTER)
 
 # the project's own timing scripts run in the router too
 TIMER = $(ROUTER) -exit
+
+# the router's message for the nets that its noise cures changed, which the
+# hold census counts in the stage logs
+HOLD_CENSUS_LOG_FLAGS = --noise-message RSZ-9970
