@@ -119,7 +119,7 @@ $(PLACE_DIR)/placed.odb: $(PLACE_DIR)/detail.sha256 $(PLACE_DIR)/global.odb
 cts: $(CTS_DIR)/cts.odb
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/detail.sha256 FORCE
-	$(call stamp,$(PLACE_DIR)/detail.sha256 flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/timing_summary.tcl $(TEST_SDC),)
+	$(call stamp,$(PLACE_DIR)/detail.sha256 flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl flow/timing_summary.tcl $(TEST_SDC),)
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256 $(PLACE_DIR)/placed.odb
 	$(call timed,$(FLOW_MAKE) do-4_1_cts do-4_cts,clock tree,$(CTS_DIR))
@@ -204,8 +204,11 @@ $(ROUTED_PICTURE): $(ROUTE_DIR)/final.def scripts/unit_picture.py
 	$(PICTURE_PYTHON) scripts/unit_picture.py --def $< $(foreach lef,$(LEFS),--lef $(lef)) --png $@ \
 	  > $(ROUTE_DIR)/picture.log
 
+# the chains are reordered after the tree is built, so a placed layout is
+# checked against the stitched order and a later one against the new order;
 # --no-chains leaves the chain rule out
-CHAIN_CHECK ?= --chains $(PLACE_DIR)/scan_chains.txt
+CHAIN_FILE ?= $(if $(filter $(PLACE_DIR)/%,$(FLOORPLAN_CHECK_DEF)),$(PLACE_DIR),$(CTS_DIR))/scan_chains.txt
+CHAIN_CHECK ?= --chains $(CHAIN_FILE)
 
 FLOORPLAN_CHECK_DEF ?= $(PLACE_DIR)/placed.def
 
@@ -263,3 +266,6 @@ include model/model.mk
 
 # hand-off views
 include handoff.mk
+
+# hold buffers by cause
+include scripts/hold_census.mk

@@ -33,7 +33,7 @@ Scan
 
 The block has twelve scan chains, ``scan_in[i]`` to ``scan_out[i]``, with lengths within 8 flops of each other, shifted on ``clk`` with ``scan_en`` high at up to 100 MHz. Before scan, the TAP's ``SCAN_CFG`` register must be loaded with test mode set (bit 0), which replaces the synchronized resets by their raw ports and clocks the register domain with ``clk`` itself. Bits 1 and 2 keep the BIST controller and the AXI4-Lite port idle and should also be set. Every scan flop shifts out its inverted state, so the data inverts at each flop of a chain. A lockup latch stands wherever a chain passes between the two clock trees, and adds no shift cycle.
 
-The chain order is written by the flow as a text file, ``scan_chains.txt``, beside the placed layout. A chain starts with a line ``chain I scan_in[I] scan_out[I] LENGTH``, where LENGTH is the number of shift cycles, and lists each element as ``I POSITION INSTANCE CELL CLOCK``, counted from 0 at ``scan_in``. Positions change with every placement, so the file of the delivered layout is the one to use.
+The chain order is delivered as a text file, ``scan_chains.txt``. The flow stitches the chains by location after global placement and orders them again once the clock tree is built, so that neighbouring flops share a leaf of the tree where they can. A chain starts with a line ``chain I scan_in[I] scan_out[I] LENGTH``, where LENGTH is the number of shift cycles, and lists each element as ``I POSITION INSTANCE CELL CLOCK``, counted from 0 at ``scan_in``. Positions change with every layout, so the file delivered with the layout is the one to use.
 
 TAP and BIST
 ^^^^^^^^^^^^

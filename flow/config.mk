@@ -86,6 +86,11 @@ export SCAN_CHAIN_SPREAD = 8
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_CHAINS_FILE = $(STAGE_DIR)/place/scan_chains.txt
+# once the tree is built, the chains are reordered so that neighbours share a
+# leaf net: a link between two leaves costs as much as this much wire, because
+# a capture flop on a later leaf needs hold buffers on its scan input
+export SCAN_LEAF_PENALTY_UM = 10
+export SCAN_ORDER_FILE = $(STAGE_DIR)/cts/scan_chains.txt
 export CLOCK_MUX_INSTANCE = u_clock_reset.u_clock_mux.u_cell
 
 # clock tree
@@ -109,7 +114,10 @@ export CAPTURE_SDC = $(TEST_SDC)
 # capture repair aims past sign-off's extraction, which left one path 1.7 ps short at 60
 export CAPTURE_SETUP_MARGIN = 80
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+# hold is padded to 8 ps on estimated wires: sign-off's extraction has read up
+# to 2 ps less, and the other 6 ps cover what hold inside a block loses in flat
+# timing at the top (4 to 6 ps)
+export HOLD_SLACK_MARGIN = 8
 export CTS_DIR = $(STAGE_DIR)/cts
 
 # routing

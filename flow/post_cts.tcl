@@ -45,6 +45,7 @@ balance_register_tree $block {estimate_parasitics -placement}
 detailed_placement
 
 global_connect
+source $::env(FLOW_DIR)/scan_reorder.tcl
 
 # port budgets now count from the built tree
 set ::clock_tree_built 1

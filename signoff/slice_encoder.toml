@@ -165,14 +165,14 @@ name = "routing_layer"
 patch = "tests/faults/routing_layer.patch"
 command = "make --no-print-directory check-floorplan -o build/slice_encoder/place/placed.odb FLOORPLAN_CHECK_DEF=build/slice_encoder/route/final.def"
 says = "FAIL routing layers"
-needs = ["build/slice_encoder/route/final.def"]
+needs = ["build/slice_encoder/route/final.def", "build/slice_encoder/cts/scan_chains.txt"]
 
 [[fault]]
 name = "outline_moved"
 patch = "tests/faults/outline_moved.patch"
 command = "make --no-print-directory check-floorplan -o build/slice_encoder/place/placed.odb FLOORPLAN_CHECK_DEF=build/slice_encoder/route/final.def"
 says = "FAIL die"
-needs = ["build/slice_encoder/route/final.def"]
+needs = ["build/slice_encoder/route/final.def", "build/slice_encoder/cts/scan_chains.txt"]
 
 [[fault]]
 name = "clock_tree_weak"
@@ -190,10 +190,10 @@ needs = ["build/slice_encoder/route/final.def"]
 
 [[fault]]
 name = "chain_order"
-build = "python3 tests/faults/damage.py swap-chain build/slice_encoder/place/scan_chains.txt"
+build = "python3 tests/faults/damage.py swap-chain build/slice_encoder/cts/scan_chains.txt"
 command = "make --no-print-directory shift-sim"
 says = "elements not where the file puts them"
-needs = ["build/slice_encoder/route/final.v", "build/slice_encoder/place/scan_chains.txt"]
+needs = ["build/slice_encoder/route/final.v", "build/slice_encoder/cts/scan_chains.txt"]
 
 [[fault]]
 name = "table_stuck_bit"

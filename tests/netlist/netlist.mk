@@ -3,7 +3,7 @@
 NETSIM_DIR ?= $(BUILD)/netsim
 NETSIM_BENCHES := tests/netlist
 FINAL_NETLIST ?= $(BUILD)/route/final.v
-SCAN_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
+SCAN_CHAINS ?= $(CTS_DIR)/scan_chains.txt
 SHIFT_NETLIST ?= $(FINAL_NETLIST)
 SHIFT_SEED ?= 1
 BIST_NETLIST ?= $(FINAL_NETLIST)
