@@ -1,7 +1,7 @@
 Slice encoder floorplan and budgets
 ===================================
 
-The slice encoder is laid out as one flat block in the ASAP7 kit, with 11 SRAM macros and about 38,000 standard cells. Pixels enter at the west edge and the stream leaves at the east edge, so the data path runs west to east. The line store fills the west half, the block pipeline and the rate control take the middle, and the rate buffer sits in the east corners.
+The slice encoder is laid out as one flat block in the ASAP7 kit, with 11 SRAM macros and the standard cells counted under Placed instances below. Pixels enter at the west edge and the stream leaves at the east edge, so the data path runs west to east. The line store fills the west half, the block pipeline and the rate control take the middle, and the rate buffer sits in the east corners.
 
 The SRAM macros have Liberty views at the typical corner only. Every figure below that rests on those views is marked as an estimate.
 
@@ -51,7 +51,7 @@ Each row of the line store holds two pairs of macros. In a pair the western macr
 
 The block former, flatness, transform, sizer, rate control and packer follow from west to east through the middle of the core. The register block sits at the north centre, under the ``s_axi_`` and ``clk`` pins. The TAP, the BIST controller and the scan ports are on the south side.
 
-The channels between facing macros and a halo around each macro carry soft placement blockages. They stay free of logic and take only the buffers added during repair, most of them the hold buffers on the SRAM inputs.
+The channels between facing macros and a halo around each macro carry soft placement blockages. They stay free of logic and take only buffers added during repair. The SRAM inputs need no hold buffers, because each macro is clocked about 40 ps ahead of the mean register (section Clocks).
 
 Pins
 ----
@@ -201,19 +201,24 @@ LVT is the base threshold. SLVT cells are allowed on critical paths, up to 35% o
 Placed instances
 ^^^^^^^^^^^^^^^^
 
-Placed instances are counted as signoff's ``placed_cells`` plus the 11 macros. Tap cells, end caps and fill are not counted.
+Placed instances are counted as signoff's ``placed_cells`` plus the 11 macros. Tap cells, end caps and fill are not counted. The plan put the block at about 47,000 placed instances, from a synthesized target of about 38,000 cells and about 9,000 cells added by the flow, 3,900 of them hold buffers on the SRAM inputs.
 
-.. table:: Placed-instance budget
+As built, the block is larger, and this is the corrected plan. With ``QP_CANDIDATES`` at its smallest value, 3, synthesis gives 50,808 cells. The packer (17,178 cells, 3,555 flops) and the transform (8,493 cells, 1,814 flops) hold whole blocks in flops, far more than their estimates of 5,500 and 4,500 cells, while the sizer costs far less than estimated. No unit is padded or cut to reach the planning figure. The SRAM inputs take no hold buffers (section Macro placement), and most hold buffers sit on functional paths at the fast corner.
 
-   ==============================================  ==================
-   item                                            instances
-   ==============================================  ==================
-   synthesized cells (target)                      38,000
-   hold buffers on the 776 SRAM inputs             3,900 (estimate)
-   scan hold buffers                               1,400
-   clock tree and repair buffers                   3,700
-   macros                                          11
-   placed instances                                about 47,000
-   ==============================================  ==================
+.. table:: Placed instances of the routed block, run signoff-7
 
-With five lanes the buffers and the synthesized cells give about 52,000 placed instances. ``QP_CANDIDATES`` is set from the first synthesis count and will likely be 3 or 4.
+   ==================================================  ==========
+   item                                                instances
+   ==================================================  ==========
+   synthesized cells                                   50,808
+   hold buffers                                        3,558
+   setup repair buffers                                2,396
+   clock tree, clock gate and delay buffers            390
+   port and scan port buffers                          260
+   logic rebuilt by repair, less cells removed         -1,054
+   placed standard cells (``placed_cells``)            56,358
+   macros                                              11
+   placed instances                                    56,369
+   ==================================================  ==========
+
+The hold buffers are counted by cause in the run record of the hold repair, which also gives the margins behind them.

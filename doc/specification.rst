@@ -50,6 +50,11 @@ The latencies of the front end are fixed so that the rate control loop keeps up 
 
 The window of block m+2 is formed when its flat flag arrives, at least 16 + 8 = 24 cycles after block m's issue, so the entry of block m is ready two cycles before it is needed.
 
+Size
+----
+
+The plan estimated about 47,000 placed instances. The built block, with ``QP_CANDIDATES`` at 3, has 50,808 synthesized cells and 56,369 placed instances with the 11 macros (run signoff-7), and the plan is corrected to that size. It is larger than planned because the packer and the transform hold whole blocks in flops, and because timing repair adds about 5,950 buffers, 3,558 of them for hold. No unit is padded or cut to meet the planning figure. The floorplan document breaks the count down.
+
 Slices and blocks
 -----------------
 
@@ -182,7 +187,7 @@ P-1 is sent as 4 bits and the index of the nonzero value (0 to 3) as 2 bits, bot
 
 The coded size of a block at a QP is ``5 + sum of the 12 group costs``, between 17 and 797 bits. A block coded raw takes 485 bits (a 5-bit header and 480 bits of RGB). The size at a QP is the coded size if it is at most 485, else 485 and the block is raw at that QP.
 
-The sizer computes the size for each of ``QP_CANDIDATES`` lanes (3 to 7, set at synthesis, 5 as delivered). Lane *i* works at ``QP = window start + i``.
+The sizer computes the size for each of ``QP_CANDIDATES`` lanes (3 to 7, set at synthesis, 3 as delivered). Lane *i* works at ``QP = window start + i``.
 
 Rate control
 ------------
