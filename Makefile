@@ -243,12 +243,14 @@ SLVT_LIMIT_PCT ?= 35
 slvt-share: $(ROUTE_DIR)/final.def
 	$(PYTHON) scripts/slvt_share --def $< --limit $(SLVT_LIMIT_PCT)
 
-# from a clean build to GDS, the project's own checks, then the sign-off run; the
-# sign-off command stands on a line of its own, so that make -n only prints it
+# from a clean build to GDS, the project's own checks and the hand-off views
+# with their read-back, then the sign-off run; the sign-off command stands on a
+# line of its own, so that make -n only prints it
 signoff:
 	$(MAKE) gds
 	@mkdir -p $(BUILD)/reports; \
-	$(MAKE) -k check-floorplan clock-report slvt-share picture-routed FLOORPLAN_CHECK_DEF=$(ROUTE_DIR)/final.def; \
+	$(MAKE) -k check-floorplan clock-report slvt-share netsim equivalence hold-census picture-routed handoff \
+	  FLOORPLAN_CHECK_DEF=$(ROUTE_DIR)/final.def; \
 	echo $$? > $(BUILD)/reports/checks.status
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); status=$$?; exit $$(( status || $$(cat $(BUILD)/reports/checks.status) ))
 

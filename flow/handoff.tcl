@@ -4,6 +4,7 @@ foreach lef $::env(LEFS) {
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
+set_thread_count $::env(THREADS)
 read_def $::env(DEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
@@ -25,7 +26,17 @@ write_timing_model -library_name slice_encoder_$corner $out/slice_encoder_$corne
 
 # views that do not depend on the corner
 if { $::env(CORNER) eq "SS" } {
-  write_abstract_lef -bloat_occupied_layers $out/slice_encoder.lef
-  write_verilog $out/slice_encoder.v
+  write_abstract_lef -bloat_occupied_layers $::env(RAW_LEF)
+
+  # fill, decap and tap cells have no timing view and stay out of the netlist
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if { ![$master isBlock] && [get_lib_cells -quiet [$master getName]] eq "" } {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out/slice_encoder.v
 }
 exit 0
