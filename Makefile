@@ -249,7 +249,7 @@ slvt-share: $(ROUTE_DIR)/final.def
 signoff:
 	$(MAKE) gds
 	@mkdir -p $(BUILD)/reports; \
-	$(MAKE) -k check-floorplan clock-report slvt-share netsim equivalence hold-census picture-routed handoff \
+	$(MAKE) -k check-floorplan clock-report slvt-share netsim equivalence mutant-proofs hold-census picture-routed handoff \
 	  FLOORPLAN_CHECK_DEF=$(ROUTE_DIR)/final.def; \
 	echo $$? > $(BUILD)/reports/checks.status
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); status=$$?; exit $$(( status || $$(cat $(BUILD)/reports/checks.status) ))
@@ -271,3 +271,6 @@ include handoff.mk
 
 # hold buffers by cause
 include scripts/hold_census.mk
+
+# proofs that the surviving mutants change no output
+include tests/mutants/mutants.mk

@@ -1,6 +1,7 @@
-# checks on every landing: locked limits, design, bench and mutants; the flow
-# through global placement with its own checks; equivalence of that netlist;
-# early sign-off of the placed layout; floorplan and scan rules; documents
+# checks on every landing: locked limits, design, bench and mutants, and the
+# proofs of the surviving mutants; the flow through global placement with its
+# own checks; equivalence of that netlist; early sign-off of the placed layout;
+# floorplan and scan rules; documents
 
 CI_DIR := $(BUILD)/ci
 CI_CORES ?= 8
@@ -8,7 +9,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 GPL_CHECK_DIR := $(CI_DIR)/gpl
 
 .PHONY: ci ci-function gpl-check ci-equivalence ci-early ci-floorplan ci-docs
-ci: ci-docs ci-function gpl-check ci-equivalence ci-early ci-floorplan
+ci: ci-docs ci-function mutant-proofs gpl-check ci-equivalence ci-early ci-floorplan
 	@echo "ci: every check passed"
 
 ci-function:
@@ -36,7 +37,8 @@ ci-floorplan: gpl-check
 	  --chains $(PLACE_DIR)/scan_chains.txt
 
 ci-docs:
-	$(PYTHON) scripts/check_docs doc/*.rst tb/README.rst model/README.rst tests/netlist/README.rst tests/faults/README.rst
+	$(PYTHON) scripts/check_docs doc/*.rst tb/README.rst model/README.rst tests/netlist/README.rst tests/faults/README.rst \
+	  tests/mutants/README.rst
 
 # early static drop on a placed layout with the workload's power estimate
 DROP_ODB ?= $(BUILD)/cts/cts.odb
