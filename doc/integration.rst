@@ -1,29 +1,120 @@
 Slice encoder integration notes
 ===============================
 
-The slice encoder is delivered as one hardened block, ``slice_encoder``, with its GDS, a LEF abstract, the routed netlist, one SDC for each mode and a timing model. The bridge carries four copies, one for each slice of its two panels. This document gives what a chip team needs to place, clock, power and test the block. The ports and registers are specified in the interface document of the slice encoder.
+The slice encoder is delivered as one hardened block, ``slice_encoder``, with its GDS, a LEF abstract, the routed netlist and its parasitics, one SDC for each mode, a timing model for each corner and the test hand-off. The bridge carries four copies, one for each slice of its two panels. This document gives what a chip team needs to place, clock, power and test the block, and what it may assume. The ports and registers are specified in the interface document of the slice encoder.
+
+Every figure of the delivered layout below comes from run signoff-7 and from the hand-off views of the same layout.
 
 Placement and pins
 ------------------
 
-Pixels enter at the west edge and the compressed words leave at the east edge, so the display pipe should sit west of the block and the link layer east of it. The AXI4-Lite port, ``clk`` (at the centre of the north edge) and the two functional resets are on the north edge, and the scan and TAP ports on the south edge. Signal pins are on M4 and M5. The block routes signals on M2 to M7 and uses M8 and M9 for its power grid only, so the chip can route over it on M8 and above only where its own straps leave room, which in practice means no signals over the block.
+The die is 183.006 x 153.090 um. Pixels enter at the west edge and the compressed words leave at the east edge, so the display pipe should sit west of the block and the link layer east of it. The AXI4-Lite port, ``clk`` (at the centre of the north edge) and the two functional resets are on the north edge, and the scan and TAP ports on the south edge. Signal pins are on M4 and M5. The block routes signals on M2 to M7 and uses M8 and M9 for its power grid only, so the chip can route over it on M8 and above only where its own straps leave room, which in practice means no signals over the block.
 
 Clocks
 ------
 
 ``clk`` is the only functional clock input. The register clock is ``clk`` divided by two inside the block, and ``reg_phase`` tells the chip which ``clk`` cycle ends with a rising edge of that clock. The AXI4-Lite master must launch its signals on those edges and sample the block's outputs on them, with 1,000 ps of budget each way. ``tap_tck`` is asynchronous to ``clk`` and at most 50 MHz.
 
-The port budgets count from the mean arrival of the clock at the block's port registers (``pix_`` 450 ps, ``enc_`` 400 ps, ``reg_phase`` and ``reg_irq`` 400 ps). The block's insertion delay is at most 350 ps on ``clk`` and 420 ps on the register clock, with 80 ps of skew, so that the display pipe's and the link layer's own registers can be balanced against it. The timing model gives the exact figures of the delivered layout.
+The chip must drive ``clk`` with a slew no worse than a BUFx4 cell with 10 fF of load, which the block's constraints assume at every port. It may assume the insertion delays below, measured from the ``clk`` pin to the clock pins of the block's registers. Macros, clock gates and the divider are not counted as sinks.
+
+.. table:: Clock insertion and skew of the delivered layout (ps)
+
+   ==========  ======  ==============  ======  =====
+   clock       corner  insertion       mean    skew
+   ==========  ======  ==============  ======  =====
+   ``clk``     SS      277.2 to 302.0  294.2   24.8
+   ``clk``     TT      199.5 to 222.5  213.7   23.1
+   ``clk``     FF      156.0 to 178.7  169.0   22.7
+   register    SS      375.1 to 381.2  380.2   6.2
+   register    TT      264.6 to 269.6  268.4   5.0
+   register    FF      200.8 to 205.3  204.0   4.5
+   ==========  ======  ==============  ======  =====
+
+The limits are 350 ps of insertion on ``clk``, 420 ps on the register clock and 80 ps of skew at every corner.
+
+Port budgets
+------------
+
+The port budgets count from the mean arrival of the clock at the block's registers. Each is a share of the period that the block takes, and the chip has the rest.
+
+.. table:: Port budgets inside the block
+
+   ====================================  ==========================  ==========  =========================
+   ports                                 clock                       budget      modes
+   ====================================  ==========================  ==========  =========================
+   ``pix_valid``, ``pix_data``,          ``clk``                     450 ps      func, capture, bist
+   ``pix_ready``
+   ``enc_ready``, ``enc_valid``,         ``clk``                     400 ps      func, capture, bist
+   ``enc_data``, ``enc_last``
+   ``s_axi_*``, ``reg_irq``              register clock              1,000 ps    func, bist
+   ``reg_phase``                         ``clk``                     400 ps      func, bist
+   ``scan_*``                            ``clk``                     4 ns        shift
+   ``tap_*``                             ``tck``                     8 ns        every mode
+   ====================================  ==========================  ==========  =========================
+
+Input minimum delays are 0. In capture the register domain runs on ``clk``, and its AXI4-Lite ports are held by the tester. The delivered SDCs state each budget against one register clock pin, the register nearest the mean arrival of its clock at SS, named in a comment with that mean. That pin is inside the netlist, so the budgets hold with the SPEF of the delivered layout and move with no change of the chip's clock.
 
 Resets
 ------
 
-``rst_n``, ``reg_rst_n`` and ``tap_trst_n`` are asynchronous and synchronized inside. Each can be asserted alone. Powering up with ``rst_n`` and ``reg_rst_n`` both low clears the clock divider when they are released, so the register clock starts in a known phase. The ready outputs of a port are low while the logic behind it is in reset.
+``rst_n``, ``reg_rst_n`` and ``tap_trst_n`` are asynchronous and synchronized inside, and each can be asserted alone for any length. At power-up, ``rst_n`` and ``reg_rst_n`` must be low together while ``clk`` runs. When both have risen the clock divider is cleared, so the register clock starts in a known phase. The ready outputs of a port are low while the logic behind it is in reset, and the chip must wait for them rather than count cycles.
 
 Power
 -----
 
-The block's grid ends in dense M8 and M9 straps under a bump array of 48 um pitch, VDD and VSS in a checkerboard, aligned to the block's origin. The chip's bumps must land on those straps, and the feed points used for the block's own drop analysis are written by the flow next to the floorplan. The static drop limit of 3% at 1.25 times the workload's power covers the block alone. In the chip the drop of the package and of any grid above the block adds to it, so the chip's own budget must leave the block its share.
+The block's grid ends in dense M8 and M9 straps under a bump array of 48 um pitch, VDD and VSS in a checkerboard, aligned to the block's origin. The chip's bumps must land on those straps, which the LEF abstract carries as the shapes of its VDD and VSS pins. The feed points used for the block's own drop analysis are written by the flow next to the floorplan and are those of 16 um pads on that array.
+
+The static drop limit is 3% at 1.25 times the workload's power, 2.4% at the workload. Fed at ideal bumps, the block drops 1.47% on VSS and 1.18% on VDD at the workload's 54.3 mW. The package and any grid of the chip above the bumps add to that, so a chip that holds the whole path to the same limit has 0.93% at the workload left for its own share.
+
+The SRAM macros have Liberty views at the typical corner only. Their timing, their power and the drop are estimates, and the constraints derate the macros' delays by 10% on top of the cells' 5% to allow for it.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from a routed build, and ``make signoff`` runs it on the build that it signs off. Each view is read back before it is listed in ``MANIFEST.txt``, which gives the size and SHA-256 sum of every view, the commit that built it and whether the work tree was clean. The layout is an input and is never rebuilt by this step.
+
+.. table:: Views and their read-back
+
+   =====================  ===================================================  ===============================================
+   view                   read back                                            result
+   =====================  ===================================================  ===============================================
+   LEF abstract           compared with the routed DEF by script               280 pins on their edges, 82 strap shapes equal
+                                                                               to the DEF's M8 and M9 straps
+   netlist and SPEF       linked and annotated in OpenSTA at SS                no missing cell (fill, decap and tap cells
+                                                                               are left out of the netlist)
+   mode constraints       read in OpenSTA on the netlist and SPEF at SS        no unmatched object and no unconstrained
+                                                                               endpoint in any mode
+   Liberty models         port slacks against flat timing at each corner       worst difference -16.1 ps (SS), -11.4 ps (TT),
+                                                                               -8.6 ps (FF), never over +0.1 ps
+   GDS, chain order       copied from the flow                                 not read back
+   =====================  ===================================================  ===============================================
+
+The abstract obstructs M1 to M7 over the whole block. The LEF check was seen to fail on an abstract with one VDD strap removed, and it runs that test again in every hand-off.
+
+Constraints
+^^^^^^^^^^^
+
+Each mode has an SDC that stands alone, in the form read by a standard timer. Every clock is propagated, because the netlist carries the routed tree. The block is timed in shift and capture, as in the other modes, with the netlist, the SPEF and that mode's SDC. OpenSTA passes no rising edge through an ICG cell that is held open, which leaves the registers behind the clock gates untimed in shift. To avoid this, remove the condition ``(ENA) + (!ENA * SE)`` from the falling CLK to GCLK arc in a copy of the ASAP7 flop libraries, as the read-back does.
+
+.. table:: Worst slack at SS with the delivered constraints in OpenSTA (ps)
+
+   =======  ======  =====
+   mode     setup   hold
+   =======  ======  =====
+   func     47.4    26.7
+   shift    292.8   26.7
+   capture  29.5    26.7
+   bist     29.5    26.7
+   =======  ======  =====
+
+These slacks come from OpenSTA on the flow's own extraction, without sign-off's extraction, and are therefore not the sign-off figures.
+
+Timing model
+^^^^^^^^^^^^
+
+One Liberty view is written for each corner in functional mode, each in a session of its own. It contains no derate and no clock uncertainty, because the chip applies its own to the block. The model has a single clock pin, ``clk``. The arcs of the AXI4-Lite ports and ``reg_irq`` are related to it and include the divider and the register clock tree, so the chip times those ports against a clock on ``clk`` of twice the period, in phase with ``reg_phase``. The crossings between that clock and ``clk`` are not timed at the block's pins.
+
+The views were compared with flat timing of the netlist and SPEF, with the same port delays counted from the clock edge at the port and without uncertainty or derate. A view fails if it reads more than 2 ps better or more than 20 ps worse than flat timing at any port. Optimism could hide a violation in the chip, so it is held to the error of the tables. Pessimism only costs margin, and the bound is the 5% derate on the register clock's insertion delay. The ports on the register clock (AXI4-Lite and ``reg_irq``) read up to 16.1 ps worse at SS, because an arc cannot carry the credit for the clock path that they share with the divider. Every port on ``clk`` agrees within 0.4 ps, and no view reads more than 0.1 ps better than flat timing.
 
 Test hand-off
 -------------
@@ -31,21 +122,43 @@ Test hand-off
 Scan
 ^^^^
 
-The block has twelve scan chains, ``scan_in[i]`` to ``scan_out[i]``, with lengths within 8 flops of each other, shifted on ``clk`` with ``scan_en`` high at up to 100 MHz. Before scan, the TAP's ``SCAN_CFG`` register must be loaded with test mode set (bit 0), which replaces the synchronized resets by their raw ports and clocks the register domain with ``clk`` itself. Bits 1 and 2 keep the BIST controller and the AXI4-Lite port idle and should also be set. Every scan flop shifts out its inverted state, so the data inverts at each flop of a chain. A lockup latch stands wherever a chain passes between the two clock trees, and adds no shift cycle.
+The block has twelve scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 861 to 862 flops, and two lockup latches. To scan:
 
-The chain order is delivered as a text file, ``scan_chains.txt``. The flow stitches the chains by location after global placement and orders them again once the clock tree is built, so that neighbouring flops share a leaf of the tree where they can. A chain starts with a line ``chain I scan_in[I] scan_out[I] LENGTH``, where LENGTH is the number of shift cycles, and lists each element as ``I POSITION INSTANCE CELL CLOCK``, counted from 0 at ``scan_in``. Positions change with every layout, so the file delivered with the layout is the one to use.
+1. Take the TAP to Run-Test/Idle, load IR with SCAN_CFG (0010) and shift 111 into its 3-bit register. Bit 0 sets test mode, which replaces the synchronized resets by their raw ports and clocks the register domain with ``clk`` itself. Bits 1 and 2 keep the BIST controller and the AXI4-Lite port idle.
+2. Hold ``rst_n`` and ``reg_rst_n`` high, since in test mode they reach the flops directly.
+3. Shift with ``scan_en`` high on ``clk`` at up to 100 MHz. ``scan_in`` is sampled on the rising edge of ``clk``, and ``scan_out`` changes after it.
+4. Capture with ``scan_en`` low, with one or two ``clk`` pulses at up to 1.0 GHz (capture mode).
 
-TAP and BIST
-^^^^^^^^^^^^
+Every scan flop shifts out its inverted state (the flops have only a QN output), so the data inverts at each flop of a chain, and a chain of an odd number of flops returns its input inverted. A lockup latch stands wherever a chain passes between the ``clk`` tree and the register clock tree, and adds neither a shift cycle nor an inversion. The flow stitches the chains by location after global placement and orders them again once the clock tree is built, so that neighbouring flops share a leaf of the tree where they can.
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register: IDCODE 0001 (selected after reset), SCAN_CFG 0010, BIST_RUN 0011, BIST_STATUS 0100 and BYPASS 1111. The IDCODE fields are parameters of the RTL set at chip integration.
+The chain order is delivered as ``scan_chains.txt``. A chain starts with a line ``chain I scan_in[I] scan_out[I] LENGTH``, where LENGTH is the number of shift cycles, and lists each element as ``I POSITION INSTANCE CELL CLOCK``, counted from 0 at ``scan_in``. Positions change with every layout, so the file delivered with the layout is the one to use. A shift simulation of the routed netlist loads all twelve chains and checks every element's position against this file.
 
-To run the memory BIST:
+TAP
+^^^
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``tap_tdo`` changes on the falling edge of ``tck``. The IDCODE fields are parameters of the RTL, set at chip integration.
+
+.. table:: TAP instructions
+
+   ===============  ======  ==========  ==============================================================
+   instruction      code    DR length   function
+   ===============  ======  ==========  ==============================================================
+   IDCODE           0001    32          selected after reset; bit 0 is 1
+   SCAN_CFG         0010    3           bit 0 test mode, bit 1 BIST inhibit, bit 2 AXI4-Lite inhibit
+   BIST_RUN         0011    1           Update-DR with 1 starts a BIST run
+   BIST_STATUS      0100    13          bit 0 done, bit 1 pass, bits 12:2 fail map
+   BYPASS           1111    1           every other code also selects it
+   ===============  ======  ==========  ==============================================================
+
+Memory BIST
+^^^^^^^^^^^
+
+The BIST runs March C- on all 11 macros in parallel at the core clock. To run it:
 
 1. Stop the encoder: clear ``CONTROL.enable`` and wait for ``STATUS.stopped``.
 2. Load IR with BIST_RUN and shift 1 through Update-DR.
-3. Wait at least 5,200 ``clk`` cycles (the run takes about 5,124), then load IR with BIST_STATUS and shift out its 13 bits.
-4. Bit 0 is done and bit 1 pass. Bits 12:2 hold the failing macros by number: 0 to 7 for the line store, 8 and 9 for the rate buffer, 10 for the rate table.
+3. Wait at least 5,400 ``clk`` cycles, then load IR with BIST_STATUS and shift out its 13 bits. The run takes 5,120 cycles and a few more to start and drain. In the BIST simulation of the routed netlist, done was read 5,308 ``clk`` cycles after the request.
+4. Bit 0 is done and bit 1 pass. Bits 12:2 hold the failing macros, bit 2 + n for macro n: 0 to 7 for the line store, 8 and 9 for the rate buffer, 10 for the rate table.
 5. Load the rate table again before the next slice, because the test leaves its patterns in it.
 
 A TAP reset during a run stops it and leaves done at 0.
