@@ -10,7 +10,7 @@ MACRO_GATE_PATCH ?= tests/mutants/macro_gate.patch
 
 queue_first_UNIT := rate_control
 queue_first_PATCH = $(QUEUE_FIRST_PATCH)
-queue_first_SOURCES := tests/mutants/table_box.sv rtl/rate_control.sv tests/mutants/rate_control_miter.sv
+queue_first_SOURCES := rtl/slice_encoder_pkg.sv tests/mutants/table_box.sv rtl/rate_control.sv tests/mutants/rate_control_miter.sv
 
 init_return_UNIT := rate_control
 init_return_PATCH = $(INIT_RETURN_PATCH)

@@ -1,5 +1,5 @@
 module rate_control_miter #(
-  parameter int LANES = 5
+  parameter int LANES = slice_encoder_pkg::QP_CANDIDATES
 ) (
   input  logic                clk,
   input  logic                reset,
