@@ -25,7 +25,7 @@ The outline was frozen with the netlist. The core was sized for 53% utilization 
    die area                                                         28,016 um\ :sup:`2`
    ==========================================  ===================  ========================
 
-The die adds the margin between core and die on each side. Taps, the scan swap, the clock tree and timing repair raise the utilization of the finished layout to 59.5%.
+The die adds the margin between core and die on each side. Taps, the scan swap, the clock tree and timing repair raise the utilization of the finished layout to 58.4% (run signoff-7).
 
 Macro placement
 ---------------
@@ -135,6 +135,11 @@ SRAM read stage
 ^^^^^^^^^^^^^^^
 
 The read data of every macro is registered in flops placed next to the macro. The macro's clock-to-output is 218 ps in its typical view, about 240 ps after derating (estimate). With the uncertainty, skew, OCV and setup above, about 600 ps are left for the wire to the register.
+
+Hold
+^^^^
+
+Hold must be met at SS and FF in every mode with 8 ps of uncertainty and 5% OCV, and the SRAM delays take 10%. The flow pads hold to 8 ps beyond that on estimated wires. Sign-off's extraction has read up to 1.8 ps less than the flow's estimate, and hold inside a block reads 4 to 6 ps worse in flat timing at a top than alone, so 8 ps leaves that much at the block's edge. The SRAM inputs meet hold without buffers, because the macros are clocked ahead of the registers. Scan links between flops on different leaves of the tree are the tightest hold paths, so the chains are ordered again after the tree is built, to keep neighbouring flops on one leaf.
 
 Power
 ^^^^^
