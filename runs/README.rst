@@ -24,6 +24,7 @@ Each row is one run of the flow that decided something. Slack is the worst figur
    hold-1c, 7b1a16e, ECO stage; slack check, +46.7, 0, +7.8, 0, 0, 8298, hold-1.rst
    hold-1d, (c), ECO stage, +23.3, 0, +8.1, 0, 0, n/a, hold-1.rst
    signoff-7, 2c87672, SIGNOFF PASS (recorded), +46.7, 0, +7.8, 0, 0, 8298, signoff-7.rst
-   signoff-8, 5a69353, SIGNOFF PASS (release bars; release 1.0), +46.7, 0, +7.8, 0, 0, 8298, signoff-8.rst
+   signoff-8, 5a69353, SIGNOFF PASS (release bars), +46.7, 0, +7.8, 0, 0, 8298, signoff-8.rst
+   signoff-9, c521e7a, SIGNOFF PASS (release bars; release 1.0), +46.7, 0, +7.8, 0, 0, 8298, signoff-9.rst
 
 Area is the placed standard-cell area with scan flops, without taps. (a) The first clock-tree run used the working tree between commits a117d77 and dfba786, with 5 lanes. (b) Run eco-1 set the ECO stage's setup margin to 25 ps on make's command line and left the RTL checks out; its goals check failed for want of the bench's figure. (c) Runs hold-1a, hold-1b and hold-1d changed settings of commit 7b1a16e's parent or of 7b1a16e itself in a copy: margin 8 alone, margin 8 with padding of missing ends only, and 7b1a16e without the router's crosstalk repair; slacks of hold-1b and hold-1d are the ECO stage's on extracted wires, the others sign-off's.

@@ -1,5 +1,5 @@
-Whole sign-off run 8, commit 5a69353, release 1.0
-=================================================
+Whole sign-off run 8, commit 5a69353, release bars
+==================================================
 
 The run checked out commit 5a69353 into an empty folder beside the locked limits, with an empty build folder, and ran ``make signoff SIGNOFF_FLAGS="--release -j 8"``. That one command built the layout from the RTL, ran the own checks, built and read back the hand-off views from the same build, and ran the sign-off command under its release bars, where any open item fails. It took 2,465 s (41 minutes): about 3 minutes for the flow, about 14 for the own checks and the hand-off views, and about 24 for the sign-off command. The layout's DEF had the same checksum as that of run signoff-7, and every figure equalled that run's.
 
@@ -58,3 +58,5 @@ The hand-off views were built from that build and read back:
 Every view but the GDS had the same checksum as on the build of run signoff-7. The two GDS files differ in 748 bytes, all in the date fields of the library and cell headers that the merge writes.
 
 Not checked: the GDS and the chain order file of the hand-off are copied from the flow and not read back; the delivered constraints name reference pins chosen at SS only; the sign-off's DRC deck ran on 61 of the die's 304 windows, and 47,298 markers in 15 rules that stock blocks also break were not judged; the RTL check's 4 compare points rest on random cycles. The mutant draw of seed 2 was not run again on this commit; its two survivors are among the four proved in ``tests/mutants``.
+
+Two later commits changed the lane count of two mutant proofs and a document, and release 1.0 was signed off again at commit c521e7a as run signoff-9.
