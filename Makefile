@@ -274,3 +274,6 @@ include scripts/hold_census.mk
 
 # proofs that the surviving mutants change no output
 include tests/mutants/mutants.mk
+
+# release 1.1, the functional ECO on the routed database of release 1.0
+include eco/peak_clear.mk

@@ -180,16 +180,18 @@ Register map
    0x024            ``RAW_BLOCKS``          RO      0x0000_0000      blocks coded raw
    0x028            ``FLAT_BLOCKS``         RO      0x0000_0000      blocks found flat
    0x02C            ``DROPPED_PAIRS``       RO      0x0000_0000      pairs dropped while waiting for a slice start
-   0x030            ``PEAK_FULLNESS``       RO      0x0000_0000      bits 14:0 highest fullness since the core reset
+   0x030            ``PEAK_FULLNESS``       WC      0x0000_0000      bits 14:0 highest fullness since the last clear
    0x100 + 4i       ``RATE_TABLE[i]``,      RW      none (macro)     bits 27:0, entry format in the specification
                     i = 0 to 63
    ===============  ======================  ======  ===============  =========================================================
 
-Bits that are not listed read as 0, and writes to them are ignored. ``wstrb`` acts on each byte of the RW registers. Writes to RO registers are ignored and get OKAY. A read of any other address returns 0 with SLVERR, and a write to it is ignored with SLVERR.
+Bits that are not listed read as 0, and writes to them are ignored. ``wstrb`` acts on each byte of the RW registers. Writes to RO registers are ignored and get OKAY. Any write to a WC register gets OKAY and clears it, whatever ``wdata`` and ``wstrb`` hold. A read of any other address returns 0 with SLVERR, and a write to it is ignored with SLVERR.
 
 In ``IRQ_STATUS``, ``slice_done`` is set when the word with ``enc_last`` is transferred, ``start_error`` when a pair with the slice-start mark arrives inside a slice, and ``table_error`` when a rate-table write is refused. Writing 1 to a bit clears it.
 
-The counters are 32 bits wide, wrap at 2\ :sup:`32` and are cleared by the register reset. ``PEAK_FULLNESS`` is kept in the core and is cleared by ``rst_n``. ``STATUS`` shows the state of the encoder and has no reset value of its own.
+The counters are 32 bits wide, wrap at 2\ :sup:`32` and are cleared by the register reset. ``STATUS`` shows the state of the encoder and has no reset value of its own.
+
+``PEAK_FULLNESS`` is kept in the rate control, and its reset value is that of ``rst_n``, not of the register reset. It holds the highest fullness F_m (specification, section Rate control) recorded since it was last cleared, by ``rst_n`` or by a write. The rate control records F_m of every block in cycle 3 of its loop, so after a clear the register reads 0 until the first block is recorded. It keeps its value through ``reg_rst_n``, BIST runs and the time that the encoder is stopped. A write clears it while the encoder codes a slice, while it is stopped with the data path clock gated off, during a BIST run and from the first access that either reset allows. In release 1.0 the register is RO and a write to it is ignored with OKAY.
 
 A ``RATE_TABLE`` write gets OKAY only while ``STATUS.stopped`` is 1 and ``wstrb`` is ``4'hF``. Otherwise it gets SLVERR, the table is not changed and ``IRQ_STATUS.table_error`` is set. The table is a macro and is not reset, so it must be loaded after power-up and after every BIST run.
 
@@ -208,6 +210,15 @@ The write address and the write data may arrive in either order or together. Eac
 A write of ``SLICE_ROWS``, ``INIT_FULLNESS`` or ``FLAT_THRESH`` during a slice takes effect at the next slice, because the configuration is copied when a slice's first pair is accepted. A write whose response has arrived before the first pair of a slice is sent applies to that slice. For a write whose response arrives while that pair is being sent, the slice that gets the new value is free.
 
 Clearing ``CONTROL.enable`` during a slice lets that slice finish, after which ``pix_ready`` stays low.
+
+Clearing PEAK_FULLNESS
+^^^^^^^^^^^^^^^^^^^^^^
+
+A write to ``PEAK_FULLNESS`` clears it on the rising edge of ``clk_reg`` at which ``bvalid`` rises. The clear wins over a block recorded on that edge or on the ``clk`` edge before it, so every block recorded up to that edge is left out, and every block recorded after it counts. Blocks are recorded in block order, so the blocks that count are all those from one block onwards. A read that is taken before the write returns the value before the clear, and a read whose address handshake follows the write's response returns the value after it. Because reads go first, a read and a write that are both waiting at one ``clk_reg`` edge return the old value. Whether a read includes a block recorded on the ``clk_reg`` edge at which ``rvalid`` rises is free.
+
+Seen at the ports, a block is recorded a fixed number of ``clk`` cycles after its issue, and its issue follows the acceptance of its last pair by a number of cycles that depends on the line store and the rate buffer. So the first block that counts after a clear is free within these bounds. A block whose last pair is accepted after the write's response always counts. A block of a slice whose word with ``enc_last`` was transferred before the write's address or data handshake never counts.
+
+A write that meets a reset follows the table of resets below. If ``reg_rst_n`` ends a write before its response, whether the register was cleared is free, and the host must write it again. ``rst_n`` clears the register by itself, so a write during a core reset or in its first cycles leaves 0.
 
 Rate table
 ^^^^^^^^^^

@@ -344,3 +344,42 @@ The BIST runs March C- on all 11 macros in parallel, once with a solid backgroun
 Each read or write takes one cycle, so each background takes 10 x 256 = 2,560 cycles and the whole run 5,120 cycles plus a few cycles of start and drain, against the limit of 20,000. The 64-word rate table has its own 6-bit address counter, which counts up or down with the element, and is accessed only in the first 64 counts of each element. A macro fails when any of its reads differs from the expected word. The fail map gives macro numbers 0 to 7 for the line store (bank 0 bits 63:0 to 255:192, then bank 1), 8 and 9 for the rate buffer and 10 for the rate table.
 
 A run starts only while the encoder is stopped and ``SCAN_CFG`` bit 1 is 0. It waits for that otherwise. ``BIST_STATUS`` bit 0 (done) is 0 from the Update-DR that requests a run until that run ends, and a TAP reset stops a waiting or running run with done at 0. While it runs, ``pix_ready`` is low. It leaves background data in the rate table, which must be loaded again. While a run is active the rate table belongs to the BIST, so a register access to ``RATE_TABLE`` gets SLVERR and changes nothing, although the encoder counts as stopped.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on the routed database of release 1.0: a write to ``PEAK_FULLNESS`` clears it. Its behaviour at the ports is given in the interface document, sections Register map and Clearing PEAK_FULLNESS. Release 1.0 keeps its RTL, constraints and flow, so that the build of release 1.0 is repeated exactly and the ECO starts from its final database.
+
+Logic
+^^^^^
+
+The register block drives ``peak_clear`` while it performs a write to byte address 0x030 (word 0x00C), that is, in the ``clk_reg`` cycle in which the state is ACCEPT, no read waits, and both the address and the data of the write have been taken. ``wdata`` and ``wstrb`` are not decoded. In the rate control ``peak_fullness`` takes 0 while ``peak_clear`` is high, ahead of the update by a larger F_m and behind the core reset.
+
+``peak_clear`` is launched by ``clk_reg`` flops and captured by ``clk`` flops in the rate control, which runs on the free-running ``clk`` and not on the gated data path clock. ``clk_reg`` is ``clk`` divided by two in functional use, so the rate control sees the clear at two ``clk`` edges, and in test mode at one. No flop and no synchronizer is added. The path is timed as a ``clk_reg`` to ``clk`` path of one ``clk`` period, like the other register-to-core paths, and needs no exception.
+
+.. table:: ECO cells
+
+   ================================  ===============  ===============================================================
+   cells                             type             function
+   ================================  ===============  ===============================================================
+   ``peak_clear_idle``               AND5x1           state ACCEPT, no read waiting, word address bits 0 and 1 low
+   ``peak_clear_word``               AND5x1           word address bits 4 to 8 low
+   ``peak_clear_zero``               AND3x1           both of the above and word address bit 9 low
+   ``peak_clear_one``                OR4x1            low when address and data are taken and word address bits 2 and 3 are high
+   ``peak_clear_ones_inverter``      INVx1            inverts ``peak_clear_one``
+   ``peak_clear_decode``             NAND2x2          ``peak_keep``, low while ``peak_clear`` would be high
+   ``peak_clear_gate_0`` to ``_14``  AND2x2           next state of ``peak_fullness[i]`` AND ``peak_keep``
+   ================================  ===============  ===============================================================
+
+The decode takes the flops' QN outputs, since every scan flop of the kit has only QN, so the bits that must be 1 enter the OR and the others the ANDs. Each AND2 stands between the old next-state logic of one ``peak_fullness`` flop and its D pin, so the existing logic, with its reset and update terms, is kept and gated.
+
+ECO plan
+^^^^^^^^
+
+The ECO script (``eco/peak_clear/eco.tcl``) works on the final database of release 1.0. It removes the filler cells, creates the 21 cells with the nets between them, places each decode cell at the mean position of the pins that it joins, next to the register block's state and address flops, and each AND2 at its ``peak_fullness`` flop, and legalizes only the new cells while every other cell is locked. It then destroys the wires of the touched nets, routes them with incremental global and detailed routing up to M7, the top signal layer of release 1.0, places the fillers again, connects the supplies and checks the rules. With M6 as the top layer the router would route again every net that has a wire on M7 (1,644 nets), so the top stays at M7 and the frozen check shows that nothing on M7 changes. No flop is added, so the scan chains, their order file and the clock tree are those of release 1.0, and the twelve chains keep their lengths of 861 and 862 flops.
+
+The nets that change are the 15 old next-state nets, whose load moves from the flop to its AND2, the 15 new D nets, the 6 new nets of the decode and ``peak_keep``, and the QN nets of the 15 flops that the decode reads (``state[1:0]``, ``ar_full``, ``aw_full``, ``w_full`` and ``aw_word[9:0]``): 51 nets. The ECO's sign-off configuration holds these figures as targets: 21 cells added, none removed, resized or moved, and 51 nets routed again. Its frozen table keeps the ports, pin shapes and order, the outline, the clock tree, the placement of every cell of release 1.0, and the wires and vias of M7 to M9, which carry the upper straps of the power grid.
+
+The decode stands about 15 um from the ``peak_fullness`` flops, where the placer put the register block beside the rate control for the read path of the same register. The new path has the full ``clk`` period less the later clock arrival at the register block (136 ps at SS, ``clk_reg`` at 381 ps against ``clk`` at 245 ps at the ``peak_fullness`` flops), and the AND2 adds 26 ps to the worst update path of ``peak_fullness``. Both leave over 300 ps of setup slack at SS and 51 ps of hold at FF on the new paths.
+
+Release 1.1 is checked as release 1.0 is. ``make signoff`` builds release 1.0, applies the patches to a copy of its sources, synthesizes the patched RTL with release 1.0's script (the netlist that the ECO netlist is proved equal to), runs the ECO and the flow's final report and GDS on its database, and runs the own checks on both layouts: the floorplan and chain rules, the clock report, the SLVT share, the chain shift with the chain order file of release 1.1, BIST through the TAP and the four-state reset check on the ECO netlist, and the equivalence of the ECO netlist with the patched RTL. The hand-off views of release 1.1 are built from the ECO's database with the read-backs of release 1.0. The LEF abstract and the chain order are those of release 1.0, and the GDS, netlist, SPEF and timing models are new.

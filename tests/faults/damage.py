@@ -4,7 +4,7 @@
 import re
 import sys
 
-USAGE = "usage: damage.py swap-chain|vt|clock-buffers FILE"
+USAGE = "usage: damage.py swap-chain|vt|clock-buffers|peak-decode FILE"
 
 
 # flops 5 and 6 of chain 0 change places in the chain order file
@@ -48,6 +48,9 @@ def main():
     elif command == "clock-buffers":
         # every clock tree buffer of a DEF becomes a BUFx2
         rename(path, r"(- clkbuf\S* )BUFx\w+_ASAP7_75t_L ", r"\1BUFx2_ASAP7_75t_L ")
+    elif command == "peak-decode":
+        # the ECO's NAND that drives peak_keep becomes an AND, which inverts the clear
+        rename(path, r"NAND2x2_ASAP7_75t_L peak_clear_decode ", "AND2x2_ASAP7_75t_L peak_clear_decode ")
     else:
         sys.exit(USAGE)
 

@@ -1,0 +1,104 @@
+# release 1.1: a write to PEAK_FULLNESS clears it, as a functional ECO on the
+# routed database of release 1.0 (specification, section Release 1.1)
+
+PEAK_BUILD := $(BUILD_ROOT)/peak_clear
+
+# the ECO's checks run release 1.0's targets on its build folder, where these
+# rules are left out
+ifneq ($(BUILD),$(PEAK_BUILD))
+
+PEAK_SOURCE := $(PEAK_BUILD)/source
+PEAK_PATCHES := eco/peak_clear/rtl.patch eco/peak_clear/tb.patch
+PEAK_RTL := $(addprefix $(PEAK_SOURCE)/,$(RTL))
+PEAK_NETLIST := $(PEAK_BUILD)/synth/$(DESIGN).v
+PEAK_ECO_DIR := $(PEAK_BUILD)/eco
+PEAK_ROUTE_DIR := $(PEAK_BUILD)/route
+PEAK_FLOW_WORK := $(PEAK_BUILD)/flow
+PEAK_FLOW_RESULTS := $(PEAK_FLOW_WORK)/results/asap7/$(DESIGN)/base
+PEAK_CONFIG := signoff/$(DESIGN)_peak_clear.toml
+
+.PHONY: peak-clear-source peak-clear-synth peak-clear-eco peak-clear-gds peak-clear-checks peak-clear-shift \
+        peak-clear-equivalence peak-clear-handoff
+
+# release 1.0's sources with the patches applied, in the build folder
+peak-clear-source: $(PEAK_SOURCE)/applied
+
+$(PEAK_SOURCE)/inputs.sha256: FORCE
+	$(call stamp,$(RTL) $(wildcard tb/*.sv tb/models/*.sv) $(PEAK_PATCHES),)
+
+$(PEAK_SOURCE)/applied: $(PEAK_SOURCE)/inputs.sha256
+	rm -rf $(PEAK_SOURCE)/rtl $(PEAK_SOURCE)/tb
+	cp -r rtl tb $(PEAK_SOURCE)/
+	@for patch in $(PEAK_PATCHES); do \
+	  patch -p1 -d $(PEAK_SOURCE) --no-backup-if-mismatch -s < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@echo "patches applied: $(PEAK_PATCHES)"
+	@touch $@
+
+# the patched RTL synthesized with release 1.0's script and settings, which the
+# ECO netlist is proved equal to
+peak-clear-synth: $(PEAK_SOURCE)/applied
+	$(MAKE) --no-print-directory synth BUILD=$(PEAK_BUILD) RTL='$(PEAK_RTL)'
+
+# the ECO on the final database of release 1.0. The router keeps release 1.0's
+# top layer, because with M6 as the top it routed every net with a wire on M7
+# again (1,644 nets); the frozen check holds M7 and above unchanged.
+PEAK_ECO_ENV = ECO_DIR=$(PEAK_ECO_DIR) ECO_THREADS=$(ECO_THREADS) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+  MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.25 FILL_CELLS='$(ECO_FILL_CELLS)'
+
+$(PEAK_ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/final.def FORCE
+	$(call stamp,$(ROUTE_DIR)/final.def eco/peak_clear/eco.tcl,$(PEAK_ECO_ENV))
+
+$(PEAK_ECO_DIR)/eco.odb: $(PEAK_ECO_DIR)/inputs.sha256
+	@rm -f $(PEAK_ECO_DIR)/*.odb $(PEAK_ECO_DIR)/*.txt $(PEAK_ECO_DIR)/*.rpt
+	$(PEAK_ECO_ENV) ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$@.next \
+	  $(TIMER) eco/peak_clear/eco.tcl > $(PEAK_ECO_DIR)/eco.log 2>&1 || { tail -20 $(PEAK_ECO_DIR)/eco.log; exit 1; }
+	@grep -h "^cells\|rule check" $(PEAK_ECO_DIR)/eco.txt
+	mv $@.next $@
+
+peak-clear-eco: $(PEAK_ECO_DIR)/eco.odb
+
+# the final report and GDS of the flow, run on the ECO's database
+PEAK_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(PEAK_FLOW_WORK)) \
+  FLOW_DIR=$(CURDIR)/flow STAGE_DIR=$(abspath $(PEAK_BUILD)) \
+  SYNTH_NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) TEST_SDC=$(abspath $(TEST_SDC)) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(FLOW_TOOL_VARS)
+
+$(PEAK_ROUTE_DIR)/final.def: $(PEAK_ECO_DIR)/eco.odb
+	rm -rf $(PEAK_FLOW_WORK) && mkdir -p $(PEAK_FLOW_RESULTS) $(PEAK_ROUTE_DIR)
+	cp $(FLOW_RESULTS)/5_route.sdc $(PEAK_FLOW_RESULTS)/5_route.sdc
+	cp $< $(PEAK_FLOW_RESULTS)/5_route.odb
+	$(call timed,$(PEAK_FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,final report,$(PEAK_ROUTE_DIR))
+	cp $(PEAK_FLOW_RESULTS)/6_final.v $(PEAK_ROUTE_DIR)/final.v
+	cp $(PEAK_FLOW_RESULTS)/6_final.def $@
+
+$(PEAK_ROUTE_DIR)/final.gds: $(PEAK_ROUTE_DIR)/final.def
+	$(call timed,$(PEAK_FLOW_MAKE) do-gds,gds,$(PEAK_ROUTE_DIR))
+	cp $(PEAK_FLOW_RESULTS)/6_final.gds $@
+
+peak-clear-gds: peak-clear-synth $(PEAK_ROUTE_DIR)/final.gds
+
+# No flop is added, so the chain order is that of release 1.0. It is copied
+# for the ECO's checks and hand-off, and the shift simulation on the ECO
+# netlist confirms it flop by flop.
+PEAK_CHAINS := $(PEAK_BUILD)/cts/scan_chains.txt
+
+$(PEAK_CHAINS): $(CTS_DIR)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the own checks on the ECO's layout and netlist, as on release 1.0
+PEAK_CHECK_VARS = BUILD=$(PEAK_BUILD) RTL='$(PEAK_RTL)' FLOORPLAN_DIR=$(FLOORPLAN_DIR) \
+  FLOORPLAN_CHECK_DEF=$(PEAK_ROUTE_DIR)/final.def CHAIN_FILE=$(PEAK_CHAINS) SCAN_CHAINS=$(PEAK_CHAINS) \
+  -o $(PEAK_ROUTE_DIR)/final.def -o $(PEAK_BUILD)/place/placed.odb
+
+peak-clear-checks: peak-clear-gds $(PEAK_CHAINS)
+	@mkdir -p $(PEAK_BUILD)/reports
+	$(MAKE) --no-print-directory -k check-floorplan clock-report slvt-share netsim equivalence $(PEAK_CHECK_VARS)
+
+# single checks of a built ECO, which the planted faults run
+peak-clear-shift peak-clear-equivalence: peak-clear-%:
+	$(MAKE) --no-print-directory $* $(PEAK_CHECK_VARS)
+
+endif
