@@ -18,7 +18,7 @@ PEAK_FLOW_RESULTS := $(PEAK_FLOW_WORK)/results/asap7/$(DESIGN)/base
 PEAK_CONFIG := signoff/$(DESIGN)_peak_clear.toml
 
 .PHONY: peak-clear-source peak-clear-synth peak-clear-eco peak-clear-gds peak-clear-checks peak-clear-shift \
-        peak-clear-equivalence peak-clear-handoff
+        peak-clear-equivalence peak-clear-handoff peak-clear-timing
 
 # release 1.0's sources with the patches applied, in the build folder
 peak-clear-source: $(PEAK_SOURCE)/applied
@@ -97,8 +97,28 @@ peak-clear-checks: peak-clear-gds $(PEAK_CHAINS)
 	@mkdir -p $(PEAK_BUILD)/reports
 	$(MAKE) --no-print-directory -k check-floorplan clock-report slvt-share netsim equivalence $(PEAK_CHECK_VARS)
 
+# worst slacks of each mode on extracted wires before and after the ECO, and
+# those of the paths that it changed
+PEAK_TIMING_DIR := $(PEAK_BUILD)/reports/timing
+PEAK_TIMING_THREADS ?= $(NUM_CORES)
+
+peak-clear-timing: $(PEAK_ROUTE_DIR)/final.def
+	@rm -rf $(PEAK_TIMING_DIR) && mkdir -p $(PEAK_TIMING_DIR)
+	@for mode in $(ECO_MODES); do for label in before after; do \
+	  if [ $$label = before ]; then database=$(FLOW_RESULTS)/6_final.odb; else database=$(PEAK_FLOW_RESULTS)/6_final.odb; fi; \
+	  $(TIMING_ENV) SLOW_LIBS='$(call corner_libs,SS)' FAST_LIBS='$(call corner_libs,FF)' TIMING_THREADS=$(PEAK_TIMING_THREADS) \
+	    TIMING_MODE=$$mode TIMING_LABEL=$$label TIMING_DB=$$database MODE_SDC=constraints/$$mode.sdc \
+	    TIMING_SPEF=$(PEAK_TIMING_DIR)/$$mode.$$label.spef TIMING_OUT=$(PEAK_TIMING_DIR)/$$mode.$$label.txt \
+	    $(TIMER) eco/peak_clear/timing.tcl > $(PEAK_TIMING_DIR)/$$mode.$$label.log 2>&1 \
+	    || { tail -20 $(PEAK_TIMING_DIR)/$$mode.$$label.log; echo "FAIL timing $$mode $$label"; exit 1; }; \
+	done; done
+	@cat $(PEAK_TIMING_DIR)/*.txt | tee $(PEAK_TIMING_DIR)/summary.txt
+
 # single checks of a built ECO, which the planted faults run
-peak-clear-shift peak-clear-equivalence: peak-clear-%:
-	$(MAKE) --no-print-directory $* $(PEAK_CHECK_VARS)
+peak-clear-shift:
+	$(MAKE) --no-print-directory shift-sim $(PEAK_CHECK_VARS)
+
+peak-clear-equivalence:
+	$(MAKE) --no-print-directory equivalence $(PEAK_CHECK_VARS)
 
 endif
