@@ -29,3 +29,7 @@ TIMER = $(ROUTER) -exit
 # the router's message for the nets that its noise cures changed, which the
 # hold census counts in the stage logs
 HOLD_CENSUS_LOG_FLAGS = --noise-message RSZ-9970
+
+# the router's messages that count hold endpoints and inserted hold buffers in
+# its stage logs, which the hold trace reads
+HOLD_TRACE_LOG_FLAGS = --found-message RSZ-0046 --inserted-message RSZ-0032
