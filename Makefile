@@ -269,8 +269,8 @@ include model/model.mk
 # hand-off views
 include handoff.mk
 
-# hold buffers by cause
-include scripts/hold_census.mk
+# hold buffers by cause, and each hold check taken apart into skew and data path
+include scripts/hold_census.mk scripts/hold_trace.mk
 
 # proofs that the surviving mutants change no output
 include tests/mutants/mutants.mk
