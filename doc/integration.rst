@@ -1,7 +1,7 @@
 Slice encoder integration notes
 ===============================
 
-The slice encoder is delivered as one hardened block, ``slice_encoder``, with its GDS, a LEF abstract, the routed netlist and its parasitics, one SDC for each mode, a timing model for each corner and the test hand-off. The bridge carries four copies, one for each slice of its two panels. This document gives what a chip team needs to place, clock, power and test the block, and what it may assume. The ports and registers are specified in the interface document of the slice encoder.
+The slice encoder is delivered as one hardened block, ``slice_encoder``, with its GDS, a LEF abstract, the routed netlist and its parasitics, one SDC for each mode and corner, a timing model for each corner and the test hand-off. The bridge carries four copies, one for each slice of its two panels. This document gives what a chip team needs to place, clock, power and test the block, and what it may assume. The ports and registers are specified in the interface document of the slice encoder.
 
 Every figure of the delivered layout below comes from run signoff-7 and from the hand-off views of the same layout.
 
@@ -52,7 +52,7 @@ The port budgets count from the mean arrival of the clock at the block's registe
    ``tap_*``                             ``tck``                     8 ns        every mode
    ====================================  ==========================  ==========  =========================
 
-Input minimum delays are 0. In capture the register domain runs on ``clk``, and its AXI4-Lite ports are held by the tester. The delivered SDCs state each budget against one register clock pin, the register nearest the mean arrival of its clock at SS, named in a comment with that mean. That pin is inside the netlist, so the budgets hold with the SPEF of the delivered layout and move with no change of the chip's clock.
+Input minimum delays are 0. In capture the register domain runs on ``clk``, and its AXI4-Lite ports are held by the tester. The delivered SDCs state each budget against one register clock pin, the register nearest the mean arrival of its clock at the SDC's corner, named in a comment with that mean. That pin is inside the netlist, so the budgets hold with the SPEF of the delivered layout and move with no change of the chip's clock.
 
 Resets
 ------
@@ -71,43 +71,114 @@ The SRAM macros have Liberty views at the typical corner only. Their timing, the
 Hand-off views
 --------------
 
-``make handoff`` writes the views from a routed build, and ``make signoff`` runs it on the build that it signs off. Each view is read back before it is listed in ``MANIFEST.txt``, which gives the size and SHA-256 sum of every view, the commit that built it and whether the work tree was clean. The layout is an input and is never rebuilt by this step.
+``make handoff`` writes the views from a routed build, and ``make signoff`` runs it on the build that it signs off. Each view is read back before it is listed in ``MANIFEST.txt``, which gives the size and SHA-256 sum of every view, the commit that built it and whether the work tree was clean. The layout is an input and is never rebuilt by this step. Another build is handed off with its folders on make's command line: ``BUILD``, ``ROUTE_DIR``, ``CTS_DIR`` (or ``HANDOFF_CHAINS`` for the chain order file) and ``HANDOFF_DESIGN``, the name of its sign-off run.
 
 .. table:: Views and their read-back
 
    =====================  ===================================================  ===============================================
    view                   read back                                            result
    =====================  ===================================================  ===============================================
+   GDS                    read with KLayout and compared with the routed DEF   top cell ``slice_encoder``, die outline equal
+                                                                               to DIEAREA, 11 macros at their placement in
+                                                                               the DEF, 282 pins labelled on their 325 pin
+                                                                               shapes
    LEF abstract           compared with the routed DEF by script               280 pins on their edges, 82 strap shapes equal
                                                                                to the DEF's M8 and M9 straps
-   netlist and SPEF       linked and annotated in OpenSTA at SS                no missing cell (fill, decap and tap cells
+   netlist and SPEF       linked and annotated in OpenSTA at each corner       no missing cell (fill, decap and tap cells
                                                                                are left out of the netlist)
-   mode constraints       read in OpenSTA on the netlist and SPEF at SS        no unmatched object and no unconstrained
-                                                                               endpoint in any mode
+   chain order            shift simulation of the delivered netlist with the   12 chains shift, and each of their 10,342
+                          delivered file                                       elements holds the bit that its position in
+                                                                               the file gives over 16 loads
+   mode constraints       read in OpenSTA on the netlist and SPEF at the       no unmatched object and no unconstrained
+                          SDC's corner                                         endpoint, slacks within 0.11 ps of the
+                                                                               project's SDC at every corner
    Liberty models         port slacks against flat timing at each corner       worst difference -16.1 ps (SS), -11.4 ps (TT),
                                                                                -8.6 ps (FF), never over +0.1 ps
-   GDS, chain order       copied from the flow                                 not read back
    =====================  ===================================================  ===============================================
 
-The abstract obstructs M1 to M7 over the whole block. The LEF check was seen to fail on an abstract with one VDD strap removed, and it runs that test again in every hand-off.
+The abstract obstructs M1 to M7 over the whole block. Each read-back check runs once more in every hand-off on a damaged copy of its input and must fail on it.
+
+.. table:: Damaged inputs of the read-back
+
+   ============  ==============================================================  ==========================================
+   check         damaged input                                                   seen
+   ============  ==============================================================  ==========================================
+   LEF           abstract with one VDD strap removed                             one M8 strap missing
+   GDS           copy with the rate table macro moved 1 um east and the          macro off its placement, ``clk``
+                 ``clk`` label deleted                                           unlabelled
+   chain order   file with flops 5 and 6 of chain 0 swapped                      2 elements of chain 0 not where the file
+                                                                                 puts them
+   constraints   read-back with one delivered setup slack 1 ps off the           refused
+                 project's
+   signed GDS    GDS with another time in its header, a report without the       each refused
+                 GDS, no report
+   ============  ==============================================================  ==========================================
+
+The sign-off run judges the GDS of the build, not the delivered copy. After that run, ``make handoff-signed`` compares the SHA-256 sum of the delivered GDS with the GDS among the inputs in the run's ``report.json`` and with the manifest, and the manifest's layout with the DEF that the run read. It fails when a sum differs, when the report cannot be read, or when it lists no GDS. The GDS merge writes the time into the file's header, so a GDS merged again from the same layout is refused as well.
 
 Constraints
 ^^^^^^^^^^^
 
-Each mode has an SDC that stands alone, in the form read by a standard timer. Every clock is propagated, because the netlist carries the routed tree. The block is timed in shift and capture, as in the other modes, with the netlist, the SPEF and that mode's SDC. OpenSTA passes no rising edge through an ICG cell that is held open, which leaves the registers behind the clock gates untimed in shift. To avoid this, remove the condition ``(ENA) + (!ENA * SE)`` from the falling CLK to GCLK arc in a copy of the ASAP7 flop libraries, as the read-back does.
+Each mode has one SDC for each corner (``constraints/func_ss.sdc`` to ``constraints/bist_ff.sdc``) that stands alone, in the form read by a standard timer. Each corner must be timed with its own SDC, because the reference pins differ by corner. Every clock is propagated, because the netlist carries the routed tree. The block is timed in shift and capture, as in the other modes, with the netlist, the SPEF and that mode's SDC. OpenSTA passes no rising edge through an ICG cell that is held open, which leaves the registers behind the clock gates untimed in shift. To avoid this, remove the condition ``(ENA) + (!ENA * SE)`` from the falling CLK to GCLK arc in a copy of the ASAP7 flop libraries, as the read-back does.
 
-.. table:: Worst slack at SS with the delivered constraints in OpenSTA (ps)
+.. table:: Worst slack with the delivered constraints in OpenSTA (ps)
 
-   =======  ======  =====
-   mode     setup   hold
-   =======  ======  =====
-   func     47.4    26.7
-   shift    292.8   26.7
-   capture  29.5    26.7
-   bist     29.5    26.7
-   =======  ======  =====
+   =======  ========  =======  ========  =======  ========  =======
+   mode     SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
+   =======  ========  =======  ========  =======  ========  =======
+   func     47.4      26.7     296.3     15.6     354.9     8.2
+   shift    292.8     26.7     497.4     15.6     604.2     8.2
+   capture  29.5      26.7     186.4     15.6     243.7     8.2
+   bist     29.5      26.7     296.3     15.6     354.9     8.2
+   =======  ========  =======  ========  =======  ========  =======
 
 These slacks come from OpenSTA on the flow's own extraction, without sign-off's extraction, and are therefore not the sign-off figures.
+
+Reference pins
+^^^^^^^^^^^^^^
+
+The register nearest the mean arrival of a clock at one corner is not the nearest at another, because the branches of the tree do not scale alike from corner to corner. Each SDC therefore names the pins picked at its own corner, as the sign-off run does for each corner it times. The pins of a corner lie within 0.05 ps of its mean. The pins picked at SS lie up to 3.6 ps later than the mean at FF, as measured by ``make handoff-reference`` on the hand-off views of the release 1.0 layout.
+
+.. table:: Clock arrival at the reference pins picked at SS and at the corner itself (ps)
+
+   ==========  ========  ======  ======  ==========  =============
+   modes       clock     corner  mean    SS pin      corner's pin
+   ==========  ========  ======  ======  ==========  =============
+   func, bist  ``clk``   TT      197.9   198.54      197.94
+   func, bist  ``clk``   FF      156.9   157.80      156.87
+   shift       ``clk``   TT      194.9   196.11      194.93
+   shift       ``clk``   FF      152.5   154.28      152.53
+   capture     ``clk``   TT      198.1   200.29      198.11
+   capture     ``clk``   FF      156.8   160.39      156.83
+   func, bist  register  TT      250.3   250.21      250.25
+   func, bist  register  FF      190.5   190.47      190.54
+   every mode  ``tck``   TT      72.8    72.89       72.82
+   every mode  ``tck``   FF      58.4    58.52       58.39
+   ==========  ========  ======  ======  ==========  =============
+
+A reference pin that lies late gives the block's inputs less setup time and more hold time than their budget, and its outputs the reverse. Timed with the SS pins at TT or FF, a port's slack reads up to 2.7 ps (TT) and 3.9 ps (FF) better than with the corner's own pins, which is more than the 2 ps that a timing model may read better than flat timing (see Timing model). The worst slacks of each port group over the four modes are given below for both sets of pins.
+
+.. table:: Worst port slack over the four modes on the SS pins and on the corner's own pins (ps)
+
+   ========  ======  ========  ========  ========  ========  ==========
+   ports     corner  setup SS  setup     hold SS   hold      most
+                     pins      own pins  pins      own pins  optimistic
+   ========  ======  ========  ========  ========  ========  ==========
+   pix_*     TT      376.4     379.1     23.7      22.9      2.7
+   pix_*     FF      406.8     410.7     15.2      13.3      3.9
+   enc_*     TT      293.5     296.2     27.5      26.7      2.7
+   enc_*     FF      352.7     356.6     14.8      13.0      3.9
+   s_axi_*   TT      183.7     186.4     22.5      21.8      2.7
+   s_axi_*   FF      239.8     243.7     19.3      17.4      3.9
+   reg_*     TT      376.6     373.9     68.7      70.4      2.7
+   reg_*     FF      408.8     404.9     46.9      50.0      3.9
+   scan_*    TT      313.1     315.8     25.9      25.1      2.7
+   scan_*    FF      350.8     354.7     15.1      13.2      3.9
+   tap_*     TT      1889.3    1889.3    25.6      25.5      0.1
+   tap_*     FF      1912.0    1911.8    18.8      18.7      0.2
+   ========  ======  ========  ========  ========  ========  ==========
+
+The last column is the most that any port of the group reads better on the SS pins, in setup or hold. The largest figures come from capture, whose SS pin on ``clk`` lies furthest from the mean. In func and bist a port reads at most 0.8 ps (TT) and 1.1 ps (FF) better.
 
 Timing model
 ^^^^^^^^^^^^

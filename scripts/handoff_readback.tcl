@@ -52,5 +52,5 @@ report_checks -path_delay min -format end -group_path_count 5 -digits 2
 
 set setup [format %.2f [worst_slack -max]]
 set hold [format %.2f [worst_slack -min]]
-puts "readback $::env(MODE) $::env(SDC_KIND) unmatched $unmatched unconstrained $unconstrained setup $setup hold $hold"
+puts "readback $::env(MODE) $::env(CORNER) $::env(SDC_KIND) unmatched $unmatched unconstrained $unconstrained setup $setup hold $hold"
 exit 0
