@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
+import itertools
 import os
+import random
 import sys
 import time
 import traceback
@@ -10,6 +12,7 @@ from decoder import StreamError, decode_stream, rebuild_pixels
 from encoder import (BUFFER_MAX, HIGH_MARK, MAX_QP, SLICE_WIDTH, SliceConfig, coded_size,
                      encode_stream, pack_pair, quantize_block, rgb_to_ycocg, transform_block)
 from line_store import check_permutation, check_slot_formula
+from peak_register import PeakRegister, PortBlock, allowed_values, edge_values, transaction_edges
 from rate_table import RateEntry, default_rate_table, hostile_rate_table, pack_entry
 
 COEFFICIENT_LIMIT = 16 * 1023
@@ -219,6 +222,116 @@ def check_short_case():
         len(expected["stimulus.hex"]), words)
 
 
+def random_timeline(generator, blocks, test_mode):
+    """Recordings at least a block period apart, each between its last pair and its first word out,
+    with core resets that throw away the blocks in flight, and clears and reads at random edges."""
+    records = []
+    ports = []
+    resets = []
+    edge = generator.randrange(20, 60)
+    for _ in range(blocks):
+        if generator.random() < 0.02:
+            reset = edge + generator.randrange(1, 40)
+            resets.append(reset)
+            for _ in range(generator.randrange(0, 4)):
+                ports.append(PortBlock(generator.randrange(0, 32768), reset - generator.randrange(1, 1100), 1 << 40))
+                if generator.random() < 0.5:
+                    records.append((reset + generator.randrange(0, 6), ports[-1].fullness))
+            edge = reset + 16 + generator.randrange(0, 200)
+        edge += generator.randrange(8, 30)
+        fullness = generator.randrange(0, 32768)
+        last_pair = edge - generator.randrange(1, 1100)
+        if resets:
+            last_pair = max(last_pair, resets[-1] + 16)
+        ports.append(PortBlock(fullness, last_pair, edge + generator.randrange(1, 60)))
+        records.append((edge, fullness))
+    end = edge + 100
+    step = 1 if test_mode else 2
+    clears = sorted({generator.randrange(0, end) // step * step for _ in range(blocks // 8)})
+    reads = sorted({generator.randrange(0, end) // step * step for _ in range(blocks // 4)})
+    reads = [read for read in reads
+             if read not in clears and not any(reset <= read < reset + 9 for reset in resets)]
+    return sorted(records), ports, clears, resets, reads
+
+
+def check_peak_register(register=PeakRegister):
+    config = SliceConfig(slice_rows=1, init_fullness=20000, flat_thresh=0x020202)
+    result = encode_stream(slice_words(natural_lines(config.lines, seed=5)), [config], default_rate_table(), 3)
+    fullness = [trace.fullness for trace in result["traces"][0]]
+
+    # the register of release 1.0 is the highest F_m of the slice, and a clear leaves the blocks after it
+    peak = register()
+    for value in fullness:
+        peak.record(value)
+    if peak.read() != max(fullness):
+        return False, "peak %d of %d blocks, trace maximum %d" % (peak.read(), len(fullness), max(fullness))
+    for cut, data, strobe in ((0, 0, 0xF), (100, 0xFFFFFFFF, 0x0), (len(fullness) - 1, 0x1234, 0x5), (len(fullness), 0, 0xF)):
+        peak = register()
+        for value in fullness[:cut]:
+            peak.record(value)
+        peak.register_reset()
+        peak.write(data, strobe)
+        for value in fullness[cut:]:
+            peak.record(value)
+        if peak.read() != max(fullness[cut:], default=0):
+            return False, "clear after block %d with data 0x%x and strobes 0x%x reads %d" % (cut, data, strobe, peak.read())
+    peak.record(max(fullness))
+    peak.core_reset()
+    if peak.read() != 0:
+        return False, "core reset leaves %d" % peak.read()
+
+    # a read and a clear taken at one edge, the read served first
+    records = [(20 + 8 * i, value) for i, value in enumerate(fullness)]
+    for delay in (0, 3):
+        sampled, cleared = transaction_edges(400, True, True, delay)
+        before, after = edge_values(records, [cleared], [], [sampled, cleared + 300], register=register)
+        old = max(value for edge, value in records if edge < sampled)
+        new = max(value for edge, value in records if cleared < edge < cleared + 300)
+        if (before, after) != (old, new):
+            return False, "read and clear at one edge read %d and %d, expected %d and %d" % (before, after, old, new)
+
+    # the clear wins over a recording on its edge and on the clk edge before it
+    for test_mode in (False, True):
+        for offset in (-2, -1, 0, 1, 2):
+            value, = edge_values([(300 + offset, 777)], [300], [], [310], test_mode, register)
+            if value != (0 if offset <= 0 else 777):
+                return False, "recording %+d cycles from the clear in %s mode reads %d" % (
+                    offset, "test" if test_mode else "functional", value)
+
+    # the port rule holds every value that a timeline of recordings gives
+    generator = random.Random(11)
+    reads = 0
+    in_flight = 0
+    for trial in range(300):
+        test_mode = trial % 5 == 0
+        records, ports, clears, resets, sampled = random_timeline(generator, 60, test_mode)
+        for edge, value in zip(sampled, edge_values(records, clears, resets, sampled, test_mode, register)):
+            allowed = allowed_values(ports, clears, resets, edge)
+            reads += 1
+            in_flight += len(allowed) > 1
+            if value not in allowed:
+                return False, "trial %d: read at edge %d gives %d, the port rule allows %s" % (
+                    trial, edge, value, sorted(allowed)[:8])
+
+    # each block in the free window may count or not, independently
+    for trial in range(200):
+        blocks = [PortBlock(generator.randrange(0, 50), generator.randrange(0, 40), 0) for _ in range(6)]
+        for block in blocks:
+            block.first_out = block.last_pair + generator.randrange(1, 30)
+        clear, edge = 20, 45
+        surely = [block.fullness for block in blocks
+                  if block.last_pair > clear and block.first_out <= edge and block.last_pair < edge]
+        free = [block.fullness for block in blocks if block.first_out > clear and block.last_pair < edge
+                and not (block.last_pair > clear and block.first_out <= edge)]
+        subsets = {max(surely + list(chosen), default=0)
+                   for size in range(len(free) + 1) for chosen in itertools.combinations(free, size)}
+        if allowed_values(blocks, [clear], [], edge) != subsets:
+            return False, "trial %d: port rule %s, subsets of the free blocks %s" % (
+                trial, sorted(allowed_values(blocks, [clear], [], edge)), sorted(subsets))
+    return True, "clears after 4 of %d blocks with any data and strobes, %d timeline reads in the port rule, %d with blocks in flight" % (
+        len(fullness), reads, in_flight)
+
+
 def main():
     errors = Errors()
     checks = [
@@ -228,6 +341,7 @@ def main():
         ("block_error_bound", check_block_bound),
         ("slice_starts", check_slice_starts),
         ("short_case", check_short_case),
+        ("peak_register", check_peak_register),
     ]
     failed = 0
     for name, check in checks:
