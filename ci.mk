@@ -15,7 +15,7 @@ ci: ci-docs ci-function mutant-proofs gpl-check ci-equivalence ci-early ci-floor
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j $(CI_CORES)
 
-ci-peak-clear: peak-clear-source
+ci-peak-clear: peak-clear-source peak-clear-proof
 	signoff run $(PEAK_CONFIG) --only lock,design,bench --out $(CI_DIR)/peak_clear -j $(CI_CORES)
 
 # unconstrained endpoints, illegal macros and unconnected supplies stop the flow here;

@@ -214,9 +214,23 @@ Clearing ``CONTROL.enable`` during a slice lets that slice finish, after which `
 Clearing PEAK_FULLNESS
 ^^^^^^^^^^^^^^^^^^^^^^
 
-A write to ``PEAK_FULLNESS`` clears it on the rising edge of ``clk_reg`` at which ``bvalid`` rises. The clear wins over a block recorded on that edge or on the ``clk`` edge before it, so every block recorded up to that edge is left out, and every block recorded after it counts. Blocks are recorded in block order, so the blocks that count are all those from one block onwards. A read that is taken before the write returns the value before the clear, and a read whose address handshake follows the write's response returns the value after it. Because reads go first, a read and a write that are both waiting at one ``clk_reg`` edge return the old value. Whether a read includes a block recorded on the ``clk_reg`` edge at which ``rvalid`` rises is free.
+A write to ``PEAK_FULLNESS`` clears it on the rising edge of ``clk_reg`` at which ``bvalid`` rises, whenever ``bready`` follows. Inside the block the clear wins over a block recorded on that edge, so every block recorded up to that edge is left out and every block recorded after it counts. Blocks are recorded in block order, so the blocks that count are all those from one block onwards. A read returns the register as it stands on the rising edge of ``clk_reg`` at which ``rvalid`` rises. A read and a write that are both waiting at one ``clk_reg`` edge are served read first, so the read returns the value before the clear. A read whose address handshake follows the write's response returns the value after the clear.
 
-Seen at the ports, a block is recorded a fixed number of ``clk`` cycles after its issue, and its issue follows the acceptance of its last pair by a number of cycles that depends on the line store and the rate buffer. So the first block that counts after a clear is free within these bounds. A block whose last pair is accepted after the write's response always counts. A block of a slice whose word with ``enc_last`` was transferred before the write's address or data handshake never counts.
+A block is recorded some time after the acceptance of its last pair and before the transfer of the ``enc_data`` word that holds its first bit. Neither interval has a bound in cycles, since the line store and the rate buffer stall with the link. Seen at the ports, a read after a clear therefore counts the blocks as follows, with the clearing edge and the read's edge as defined above:
+
+.. table:: Blocks in a read of PEAK_FULLNESS after a clear
+
+   ==========  ========================================================================================
+   class       block
+   ==========  ========================================================================================
+   counts      last pair accepted after the clearing edge, and the word with its first bit transferred
+               at or before the read's edge
+   left out    word with its first bit transferred at or before the clearing edge, or last pair
+               accepted at or after the read's edge
+   free        every other block, which is in flight at the clear or at the read
+   ==========  ========================================================================================
+
+The read returns the highest F_m of the blocks that count, or 0 if none counts, or F_m of a free block that is higher. The first cycle of a core reset acts as a clear, and a read with no clear or core reset before it follows the same rule from the core reset. While the encoder is stopped no block is in flight, so a read has exactly one value. A block recorded on the read's own edge is free, because the zero-delay simulation of the RTL gives it to the read while the timed layout does not.
 
 A write that meets a reset follows the table of resets below. If ``reg_rst_n`` ends a write before its response, whether the register was cleared is free, and the host must write it again. ``rst_n`` clears the register by itself, so a write during a core reset or in its first cycles leaves 0.
 

@@ -18,7 +18,7 @@ PEAK_FLOW_RESULTS := $(PEAK_FLOW_WORK)/results/asap7/$(DESIGN)/base
 PEAK_CONFIG := signoff/$(DESIGN)_peak_clear.toml
 
 .PHONY: peak-clear-source peak-clear-synth peak-clear-eco peak-clear-gds peak-clear-checks peak-clear-shift \
-        peak-clear-equivalence peak-clear-handoff peak-clear-timing
+        peak-clear-equivalence peak-clear-handoff peak-clear-handoff-signed peak-clear-timing peak-clear-proof
 
 # release 1.0's sources with the patches applied, in the build folder
 peak-clear-source: $(PEAK_SOURCE)/applied
@@ -96,6 +96,7 @@ PEAK_CHECK_VARS = BUILD=$(PEAK_BUILD) RTL='$(PEAK_RTL)' FLOORPLAN_DIR=$(FLOORPLA
 peak-clear-checks: peak-clear-gds $(PEAK_CHAINS)
 	@mkdir -p $(PEAK_BUILD)/reports
 	$(MAKE) --no-print-directory -k check-floorplan clock-report slvt-share netsim equivalence $(PEAK_CHECK_VARS)
+	$(MAKE) --no-print-directory peak-clear-proof
 
 # worst slacks of each mode on extracted wires before and after the ECO, and
 # those of the paths that it changed
@@ -113,6 +114,39 @@ peak-clear-timing: $(PEAK_ROUTE_DIR)/final.def
 	    || { tail -20 $(PEAK_TIMING_DIR)/$$mode.$$label.log; echo "FAIL timing $$mode $$label"; exit 1; }; \
 	done; done
 	@cat $(PEAK_TIMING_DIR)/*.txt | tee $(PEAK_TIMING_DIR)/summary.txt
+
+# hand-off views of release 1.1 from the ECO's database, read back as those of
+# release 1.0, and the delivered GDS against the one that its sign-off run judged
+PEAK_HANDOFF_VARS = BUILD=$(PEAK_BUILD) HANDOFF_DESIGN=$(DESIGN)_peak_clear HANDOFF_CHAINS=$(PEAK_CHAINS) \
+  -o $(PEAK_ROUTE_DIR)/final.def -o $(PEAK_ROUTE_DIR)/final.gds
+
+peak-clear-handoff: $(PEAK_CHAINS)
+	$(MAKE) --no-print-directory handoff $(PEAK_HANDOFF_VARS)
+
+peak-clear-handoff-signed:
+	$(MAKE) --no-print-directory handoff-signed $(PEAK_HANDOFF_VARS)
+
+# Proof that a clear at an edge leaves 0 in peak_fullness, whatever update the
+# loop has for that edge. The testbench can't see this at the ports, where such a
+# block is free, so the proof stands for it and must fail on the variant in which
+# the update wins.
+PEAK_PROOF_DIR := $(PEAK_BUILD)/proof
+PEAK_PROOF_FILES := $(PEAK_SOURCE)/rtl/slice_encoder_pkg.sv $(PEAK_SOURCE)/rtl/rate_control.sv \
+  eco/peak_clear/proof/table_free.sv eco/peak_clear/proof/peak_clear_check.sv eco/peak_clear/proof/peak_clear.sby
+
+peak-clear-proof: $(PEAK_SOURCE)/applied
+	@rm -rf $(PEAK_PROOF_DIR) && mkdir -p $(PEAK_PROOF_DIR)/good $(PEAK_PROOF_DIR)/update_wins/rtl
+	@cp $(PEAK_PROOF_FILES) $(PEAK_PROOF_DIR)/good/
+	@cd $(PEAK_PROOF_DIR)/good && timeout $(MUTANT_WALL_S) $(SBY) -f peak_clear.sby > sby.log 2>&1; status=$$?; \
+	  grep -h "summary: successful\|DONE" sby.log; \
+	  test $$status -eq 0 && grep -q "DONE (PASS, rc=0)" sby.log || { echo "FAIL peak_clear proof"; exit 1; }
+	@cp $(PEAK_PROOF_FILES) $(PEAK_PROOF_DIR)/update_wins/ && cp $(PEAK_SOURCE)/rtl/rate_control.sv $(PEAK_PROOF_DIR)/update_wins/rtl/
+	@cd $(PEAK_PROOF_DIR)/update_wins && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/peak_clear/proof/update_wins.patch \
+	  && mv rtl/rate_control.sv rate_control.sv \
+	  && { timeout $(MUTANT_WALL_S) $(SBY) -f peak_clear.sby > sby.log 2>&1; true; } \
+	  && grep -q "DONE (FAIL" sby.log && grep -q "Assert failed in peak_clear_check" sby.log \
+	  || { echo "FAIL peak_clear proof: the variant in which the update wins was not refuted"; exit 1; }
+	@echo "peak_clear proof: the clear wins at every edge; refuted on the variant in which the update wins"
 
 # single checks of a built ECO, which the planted faults run
 peak-clear-shift:
