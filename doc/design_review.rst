@@ -97,3 +97,56 @@ The review of the slice encoder's design found the failing cases below. A case o
      - A register reset during a slice's first line changed the configuration of the slice being received, because the units took their configuration only as the first block passed.
      - The whole configuration is copied into a pending set in the core domain when the slice's first pair is accepted, and each unit loads its copy from that set as the first block passes.
      - Bench run slices (a ``reg_rst_n`` pulse during a first line).
+
+Release 1.1
+-----------
+
+The change of release 1.1, a write that clears ``PEAK_FULLNESS``, was reviewed against the requirements, the specification and its ECO plan in the same way. The review simulated the patched RTL and the ECO netlist with its own directed bench and timed the ECO database, and it found the cases below. None of them is in the ECO's logic. The cases that it worked through without a fault include the decode and its polarity, the clear in every state of the encoder and at every offset from -3 to +3 ``clk`` cycles of a block's recording, both resets meeting a write, the order of a read and a write, the timing of the new path, scan, and the frozen table.
+
+.. list-table:: Review cases of release 1.1
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - Release 1.0's bench fails on the patched RTL. Its table run writes ``PEAK_FULLNESS`` as a read-only register and expects the old value back, and no run tests the clear, so mutants of the new branch would survive.
+     - The bench patch checks ``PEAK_FULLNESS`` as a register that a write clears, and adds the clear in every state of the encoder, in the cycles around a block's recording after a release of ``rst_n`` alone on either ``clk`` phase, and around each reset.
+     - Bench runs workload, table, bist, tap and resets of release 1.1 (testbench notes in the ECO folder), five of which fail on release 1.0's RTL. A proof on the rate control that a clear wins over an update at the same edge, which the ports can't show (``make peak-clear-proof``).
+   * - E2
+     - high
+     - The plan relied on the unchanged chains and named no chain shift, BIST or four-state simulation on the ECO netlist, and no rebuilt hand-off, so the hand-off of release 1.1 would have carried release 1.0's netlist, SPEF and GDS.
+     - The specification's plan and ``make signoff`` run the chain shift with release 1.1's chain order file, BIST through the TAP and the four-state reset check on the ECO netlist, and build every hand-off view of release 1.1 from the ECO's database.
+     - ``peak-clear-checks`` and ``peak-clear-handoff`` in ``make signoff``.
+   * - E3
+     - medium
+     - The free window at the ports was not decidable. With ``CONTROL.enable`` held at 1, a slice ends with a peak of 30,000 and ``STATUS.stopped`` stays 0, so a bench had to accept 30,000 after a clear even though the hardware returns the next slice's 15,000. Per-block freedom also admitted sets of blocks that can't occur.
+     - The interface document states that the blocks that count are those from one block onwards, in block order, and that a block of a slice whose ``enc_last`` word was transferred before the write's address or data handshake never counts.
+     - The bench's model of the register, which classes each block by the edges of its last pair and its first word, and the model check ``peak_register``.
+   * - E4
+     - medium
+     - A read that meets a block's recording on the ``clk_reg`` edge at which ``rvalid`` rises includes the block in zero-delay simulation, because ``clk_reg`` comes from a divider flop there, but not in the timed layout.
+     - That case is marked free in the interface document.
+     - Bench runs workload and resets, where blocks are recorded on a read's edge, and the model check ``peak_register``.
+   * - E5
+     - low
+     - The plan gave the later arrival of ``clk_reg`` as about 80 ps and the AND2's delay as about 15 ps. They are 136 ps and 26 ps.
+     - Both figures corrected in the specification, with the slack on the new paths.
+     - ``make peak-clear-timing`` on the ECO database, in every mode at SS and FF.
+   * - E6
+     - low
+     - "Word 0x00C" reads as the byte address of ``SLICE_ROWS``, and the register map gave no hint that ``PEAK_FULLNESS`` has the reset of ``rst_n``, not of the register reset.
+     - The specification gives byte address 0x030 (word 0x00C), and the interface document says which reset sets the register.
+     - Document text.
+
+   * - E7
+     - medium
+     - Writing the bench showed that the window of the fix to E3 still had no meaning at the ports. A block is recorded 23 to 1,050 ``clk`` cycles after its last pair with the link ready and up to 4,107 while it stalls, so "in flight" has no bound in cycles, and "the response" could be the rise of ``bvalid`` or the B handshake.
+     - The interface document classes each block by port events alone: counted if its last pair is accepted after the clearing edge, left out if the word with its first bit is transferred at or before it, free otherwise. The clearing edge is the ``clk_reg`` edge at which ``bvalid`` rises.
+     - The bench's model of the register and the model check ``peak_register``, which also fails on a clear one edge late and on a rule without the free class.
+
+The review also noted that the ECO's router may use M7, which the frozen table holds unchanged. Capping the router at M6 made it route again every net with a wire on M7 (1,644 nets), so the cap stays at M7 and the frozen check on M7 shows that no wire there changed.
