@@ -244,15 +244,27 @@ slvt-share: $(ROUTE_DIR)/final.def
 	$(PYTHON) scripts/slvt_share --def $< --limit $(SLVT_LIMIT_PCT)
 
 # from a clean build to GDS, the project's own checks and the hand-off views
-# with their read-back, then the sign-off run; the sign-off command stands on a
-# line of its own, so that make -n only prints it
+# with their read-back, then the sign-off runs, for release 1.0 and for the ECO
+# of release 1.1 on its database; each sign-off command stands on a line of its
+# own, so that make -n only prints it, and the delivered GDS is then compared
+# with the one that each run judged
 signoff:
 	$(MAKE) gds
 	@mkdir -p $(BUILD)/reports; \
 	$(MAKE) -k check-floorplan clock-report slvt-share netsim equivalence mutant-proofs hold-census picture-routed handoff \
 	  FLOORPLAN_CHECK_DEF=$(ROUTE_DIR)/final.def; \
 	echo $$? > $(BUILD)/reports/checks.status
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); status=$$?; exit $$(( status || $$(cat $(BUILD)/reports/checks.status) ))
+	@mkdir -p $(PEAK_BUILD)/reports; \
+	$(MAKE) -k peak-clear-checks peak-clear-timing peak-clear-handoff; \
+	echo $$? > $(PEAK_BUILD)/reports/checks.status
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/reports/signoff.status
+	signoff run $(PEAK_CONFIG) $(SIGNOFF_FLAGS); echo $$? > $(PEAK_BUILD)/reports/signoff.status
+	@$(MAKE) -k handoff-signed peak-clear-handoff-signed; echo $$? > $(PEAK_BUILD)/reports/signed.status
+	@for file in $(BUILD)/reports/checks.status $(PEAK_BUILD)/reports/checks.status $(BUILD)/reports/signoff.status \
+	  $(PEAK_BUILD)/reports/signoff.status $(PEAK_BUILD)/reports/signed.status; do \
+	  echo "$$file: $$(cat $$file)"; done; \
+	exit $$(cat $(BUILD)/reports/checks.status $(PEAK_BUILD)/reports/checks.status $(BUILD)/reports/signoff.status \
+	  $(PEAK_BUILD)/reports/signoff.status $(PEAK_BUILD)/reports/signed.status | grep -cv '^0$$')
 
 clean:
 	rm -rf $(BUILD)
