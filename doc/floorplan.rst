@@ -226,4 +226,6 @@ As built, the block is larger, and this is the corrected plan. With ``QP_CANDIDA
    placed instances                                    56,369
    ==================================================  ==========
 
-The hold buffers are counted by cause in the run record of the hold repair, which also gives the margins behind them.
+The hold buffers are counted by cause in the run record of the hold repair, which also gives the margins behind them. Those on functional D pins are traced to their clock branches in run hold-2, which also gives the changes for the next full build.
+
+Release 1.1 keeps this layout and adds the 21 cells of its ECO, 56,379 placed standard cells and 56,390 placed instances (run peak-clear-1). The ECO adds no flop and no buffer.

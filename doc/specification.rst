@@ -53,7 +53,7 @@ The window of block m+2 is formed when its flat flag arrives, at least 16 + 8 = 
 Size
 ----
 
-The plan estimated about 47,000 placed instances. The built block, with ``QP_CANDIDATES`` at 3, has 50,808 synthesized cells and 56,369 placed instances with the 11 macros (run signoff-7), and the plan is corrected to that size. It is larger than planned because the packer and the transform hold whole blocks in flops, and because timing repair adds about 5,950 buffers, 3,558 of them for hold. No unit is padded or cut to meet the planning figure. The floorplan document breaks the count down.
+The plan estimated about 47,000 placed instances. The built block, with ``QP_CANDIDATES`` at 3, has 50,808 synthesized cells and 56,369 placed instances with the 11 macros (run signoff-7), and the plan is corrected to that size. It is larger than planned because the packer and the transform hold whole blocks in flops, and because timing repair adds about 5,950 buffers, 3,558 of them for hold. No unit is padded or cut to meet the planning figure. The floorplan document breaks the count down. Release 1.1 adds the 21 cells of its ECO, so its layout has 56,390 placed instances with the macros (run peak-clear-1).
 
 Slices and blocks
 -----------------
