@@ -26,5 +26,9 @@ Each row is one run of the flow that decided something. Slack is the worst figur
    signoff-7, 2c87672, SIGNOFF PASS (recorded), +46.7, 0, +7.8, 0, 0, 8298, signoff-7.rst
    signoff-8, 5a69353, SIGNOFF PASS (release bars), +46.7, 0, +7.8, 0, 0, 8298, signoff-8.rst
    signoff-9, c521e7a, SIGNOFF PASS (release bars; release 1.0), +46.7, 0, +7.8, 0, 0, 8298, signoff-9.rst
+   hold-2, (d), hold trace; trial without 1618 buffers, +29.5 (e), 0, +7.3 (e), 0, n/a, 8145, hold-2.rst
+   exceptions-1, f0945a5, timing of each stage's database, n/a, n/a, n/a, n/a, n/a, 8298, exceptions-1.rst
+   peak-clear-1, (f), SIGNOFF PASS (recorded; release 1.1), +46.7, 0, +7.8, 0, 0, 8300, peak-clear-1.rst
+   signoff-10, dc97009, SIGNOFF PASS (release bars; releases 1.0 and 1.1), +46.7, 0, +7.8, 0, 0, 8298 and 8300, signoff-10.rst
 
-Area is the placed standard-cell area with scan flops, without taps. (a) The first clock-tree run used the working tree between commits a117d77 and dfba786, with 5 lanes. (b) Run eco-1 set the ECO stage's setup margin to 25 ps on make's command line and left the RTL checks out; its goals check failed for want of the bench's figure. (c) Runs hold-1a, hold-1b and hold-1d changed settings of commit 7b1a16e's parent or of 7b1a16e itself in a copy: margin 8 alone, margin 8 with padding of missing ends only, and 7b1a16e without the router's crosstalk repair; slacks of hold-1b and hold-1d are the ECO stage's on extracted wires, the others sign-off's.
+Area is the placed standard-cell area with scan flops, without taps. (a) The first clock-tree run used the working tree between commits a117d77 and dfba786, with 5 lanes. (b) Run eco-1 set the ECO stage's setup margin to 25 ps on make's command line and left the RTL checks out; its goals check failed for want of the bench's figure. (c) Runs hold-1a, hold-1b and hold-1d changed settings of commit 7b1a16e's parent or of 7b1a16e itself in a copy: margin 8 alone, margin 8 with padding of missing ends only, and 7b1a16e without the router's crosstalk repair; slacks of hold-1b and hold-1d are the ECO stage's on extracted wires, the others sign-off's. (d) Run hold-2 traced the layout of release 1.0 (run signoff-9) and tried a copy without the hold buffers beyond the margin; it changed no file of the flow. (e) Flow timing on extracted wires, worst over the four modes, not sign-off's. (f) Run peak-clear-1 ran the configuration of release 1.1 on the working tree after commit 089781e, with the bench patch of commit 6f88209 not yet committed.
