@@ -244,27 +244,19 @@ slvt-share: $(ROUTE_DIR)/final.def
 	$(PYTHON) scripts/slvt_share --def $< --limit $(SLVT_LIMIT_PCT)
 
 # from a clean build to GDS, the project's own checks and the hand-off views
-# with their read-back, then the sign-off runs, for release 1.0 and for the ECO
-# of release 1.1 on its database; each sign-off command stands on a line of its
-# own, so that make -n only prints it, and the delivered GDS is then compared
-# with the one that each run judged
+# with their read-back, then the sign-off run; the sign-off command stands on a
+# line of its own, so that make -n only prints it, and the delivered GDS is then
+# compared with the one that the run judged
 signoff:
 	$(MAKE) gds
 	@mkdir -p $(BUILD)/reports; \
-	$(MAKE) -k check-floorplan clock-report slvt-share netsim equivalence mutant-proofs hold-census picture-routed handoff \
-	  FLOORPLAN_CHECK_DEF=$(ROUTE_DIR)/final.def; \
+	$(MAKE) -k check-floorplan clock-report slvt-share netsim equivalence mutant-proofs peak-clear-proof hold-census \
+	  picture-routed handoff FLOORPLAN_CHECK_DEF=$(ROUTE_DIR)/final.def; \
 	echo $$? > $(BUILD)/reports/checks.status
-	@mkdir -p $(PEAK_BUILD)/reports; \
-	$(MAKE) -k peak-clear-checks peak-clear-timing peak-clear-handoff; \
-	echo $$? > $(PEAK_BUILD)/reports/checks.status
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/reports/signoff.status
-	signoff run $(PEAK_CONFIG) $(SIGNOFF_FLAGS); echo $$? > $(PEAK_BUILD)/reports/signoff.status
-	@$(MAKE) -k handoff-signed peak-clear-handoff-signed; echo $$? > $(PEAK_BUILD)/reports/signed.status
-	@for file in $(BUILD)/reports/checks.status $(PEAK_BUILD)/reports/checks.status $(BUILD)/reports/signoff.status \
-	  $(PEAK_BUILD)/reports/signoff.status $(PEAK_BUILD)/reports/signed.status; do \
-	  echo "$$file: $$(cat $$file)"; done; \
-	exit $$(cat $(BUILD)/reports/checks.status $(PEAK_BUILD)/reports/checks.status $(BUILD)/reports/signoff.status \
-	  $(PEAK_BUILD)/reports/signoff.status $(PEAK_BUILD)/reports/signed.status | grep -cv '^0$$')
+	@$(MAKE) -k handoff-signed; echo $$? > $(BUILD)/reports/signed.status
+	@for file in checks signoff signed; do echo "$(BUILD)/reports/$$file.status: $$(cat $(BUILD)/reports/$$file.status)"; done; \
+	exit $$(cat $(BUILD)/reports/checks.status $(BUILD)/reports/signoff.status $(BUILD)/reports/signed.status | grep -cv '^0$$')
 
 clean:
 	rm -rf $(BUILD)
@@ -287,5 +279,5 @@ include scripts/hold_census.mk scripts/hold_trace.mk
 # proofs that the surviving mutants change no output
 include tests/mutants/mutants.mk
 
-# release 1.1, the functional ECO on the routed database of release 1.0
-include eco/peak_clear.mk
+# proof of the clear of PEAK_FULLNESS against an update at the same edge
+include tests/peak_clear/peak_clear.mk

@@ -1,22 +1,19 @@
 # checks on every landing: locked limits, design, bench and mutants, and the
 # proofs of the surviving mutants; the flow through global placement with its
 # own checks; equivalence of that netlist; early sign-off of the placed layout;
-# floorplan and scan rules; documents; the patches of release 1.1 and its bench
+# floorplan and scan rules; documents; the proof of the clear of PEAK_FULLNESS
 
 CI_DIR := $(BUILD)/ci
 CI_CORES ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 GPL_CHECK_DIR := $(CI_DIR)/gpl
 
-.PHONY: ci ci-function gpl-check ci-equivalence ci-early ci-floorplan ci-docs ci-peak-clear
-ci: ci-docs ci-function mutant-proofs gpl-check ci-equivalence ci-early ci-floorplan ci-peak-clear
+.PHONY: ci ci-function gpl-check ci-equivalence ci-early ci-floorplan ci-docs
+ci: ci-docs ci-function mutant-proofs gpl-check ci-equivalence ci-early ci-floorplan peak-clear-proof
 	@echo "ci: every check passed"
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j $(CI_CORES)
-
-ci-peak-clear: peak-clear-source peak-clear-proof
-	signoff run $(PEAK_CONFIG) --only lock,design,bench --out $(CI_DIR)/peak_clear -j $(CI_CORES)
 
 # unconstrained endpoints, illegal macros and unconnected supplies stop the flow here;
 # a constraint that matches nothing already stops synthesis

@@ -41,6 +41,7 @@ module rate_control #(
   output logic                event_raw_block,
   output logic                event_flat_block,
   output logic [14:0]         peak_fullness,
+  input  logic                peak_clear,
 
   input  logic                bist_active,
   input  logic                bist_ce,
@@ -373,7 +374,11 @@ module rate_control #(
       flat_second <= step2 & queue_flat[0];
       event_raw_block <= step2 & chosen_raw | raw_second;
       event_flat_block <= step2 & queue_flat[0] | flat_second;
-      if (step3 && loop_fullness > peak_fullness) begin
+      // the clear comes from clk_reg and is seen at both clk edges of its cycle,
+      // so it wins over an update in either of them
+      if (peak_clear) begin
+        peak_fullness <= 15'd0;
+      end else if (step3 && loop_fullness > peak_fullness) begin
         peak_fullness <= loop_fullness;
       end
     end

@@ -52,7 +52,8 @@ module reg_block (
   input  logic [1:0]  event_dropped_pairs,
   input  logic        event_raw_block,
   input  logic        event_flat_block,
-  input  logic [14:0] peak_fullness
+  input  logic [14:0] peak_fullness,
+  output logic        peak_clear
 );
 
   typedef enum logic [1:0] {
@@ -359,6 +360,9 @@ module reg_block (
       dropped_pairs <= dropped_pairs + 32'(event_dropped_pairs_q);
     end
   end
+
+  // any write to PEAK_FULLNESS clears it, whatever its data and strobes
+  assign peak_clear = write_here && aw_word == PEAK_WORD;
 
   // interrupt status, set wins over clear
   assign irq_clear = (write_here && aw_word == IRQ_STATUS_WORD && w_strb[0]) ? w_data[2:0] : 3'd0;

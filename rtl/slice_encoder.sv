@@ -163,6 +163,7 @@ module slice_encoder #(
   logic        event_raw_block;
   logic        event_flat_block;
   logic [14:0] peak_fullness;
+  logic        peak_clear;
 
   // test
   logic        bist_active;
@@ -372,6 +373,7 @@ module slice_encoder #(
     .event_raw_block    (event_raw_block),
     .event_flat_block   (event_flat_block),
     .peak_fullness      (peak_fullness),
+    .peak_clear         (peak_clear),
     .bist_active        (bist_active),
     .bist_ce            (bist_table_ce),
     .bist_we            (bist_we),
@@ -482,7 +484,8 @@ module slice_encoder #(
     .event_dropped_pairs(event_dropped_pairs),
     .event_raw_block    (event_raw_block),
     .event_flat_block   (event_flat_block),
-    .peak_fullness      (peak_fullness)
+    .peak_fullness      (peak_fullness),
+    .peak_clear         (peak_clear)
   );
 
   tap_controller u_tap_controller (

@@ -48,9 +48,6 @@ def main():
     elif command == "clock-buffers":
         # every clock tree buffer of a DEF becomes a BUFx2
         rename(path, r"(- clkbuf\S* )BUFx\w+_ASAP7_75t_L ", r"\1BUFx2_ASAP7_75t_L ")
-    elif command == "peak-decode":
-        # the ECO's NAND that drives peak_keep becomes an AND, which inverts the clear
-        rename(path, r"NAND2x2_ASAP7_75t_L peak_clear_decode ", "AND2x2_ASAP7_75t_L peak_clear_decode ")
     else:
         sys.exit(USAGE)
 

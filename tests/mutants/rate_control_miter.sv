@@ -29,7 +29,8 @@ module rate_control_miter #(
   input  logic                bist_clear,
   input  logic [3:0]          sizes_delay,
   input  logic [27:0]         table_entry,
-  input  logic                table_fail
+  input  logic                table_fail,
+  input  logic                peak_clear
 );
 
   localparam int OUTPUTS = 4 + 1 + 4 + 3 + 1 + 1 + 7 + 1 + 1 + 1 + 28 + 1 + 1 + 1 + 15 + 1;
@@ -74,6 +75,7 @@ module rate_control_miter #(
     .event_raw_block    (gold_outputs[53]),
     .event_flat_block   (gold_outputs[54]),
     .peak_fullness      (gold_outputs[69:55]),
+    .peak_clear         (peak_clear),
     .bist_active        (bist_active),
     .bist_ce            (bist_ce),
     .bist_we            (bist_we),
@@ -121,6 +123,7 @@ module rate_control_miter #(
     .event_raw_block    (mutant_outputs[53]),
     .event_flat_block   (mutant_outputs[54]),
     .peak_fullness      (mutant_outputs[69:55]),
+    .peak_clear         (peak_clear),
     .bist_active        (bist_active),
     .bist_ce            (bist_ce),
     .bist_we            (bist_we),
