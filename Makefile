@@ -250,7 +250,7 @@ slvt-share: $(ROUTE_DIR)/final.def
 signoff:
 	$(MAKE) gds
 	@mkdir -p $(BUILD)/reports; \
-	$(MAKE) -k check-floorplan clock-report slvt-share netsim equivalence mutant-proofs peak-clear-proof hold-census \
+	$(MAKE) -k check-floorplan clock-report slvt-share netsim equivalence mutant-proofs rule-proofs peak-clear-proof hold-census \
 	  picture-routed handoff FLOORPLAN_CHECK_DEF=$(ROUTE_DIR)/final.def; \
 	echo $$? > $(BUILD)/reports/checks.status
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/reports/signoff.status
@@ -281,3 +281,6 @@ include tests/mutants/mutants.mk
 
 # proof of the clear of PEAK_FULLNESS against an update at the same edge
 include tests/peak_clear/peak_clear.mk
+
+# proofs of the rules that the mutant proofs assume on their inputs
+include tests/rules/rules.mk

@@ -1,7 +1,8 @@
 # checks on every landing: locked limits, design, bench and mutants, and the
 # proofs of the surviving mutants; the flow through global placement with its
 # own checks; equivalence of that netlist; early sign-off of the placed layout;
-# floorplan and scan rules; documents; the proof of the clear of PEAK_FULLNESS
+# floorplan and scan rules; documents; the proofs of the clear of PEAK_FULLNESS
+# and of the rules that the mutant proofs assume
 
 CI_DIR := $(BUILD)/ci
 CI_CORES ?= 8
@@ -9,7 +10,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 GPL_CHECK_DIR := $(CI_DIR)/gpl
 
 .PHONY: ci ci-function gpl-check ci-equivalence ci-early ci-floorplan ci-docs
-ci: ci-docs ci-function mutant-proofs gpl-check ci-equivalence ci-early ci-floorplan peak-clear-proof
+ci: ci-docs ci-function mutant-proofs gpl-check ci-equivalence ci-early ci-floorplan peak-clear-proof rule-proofs
 	@echo "ci: every check passed"
 
 ci-function:
@@ -38,7 +39,7 @@ ci-floorplan: gpl-check
 
 ci-docs:
 	$(PYTHON) scripts/check_docs doc/*.rst tb/README.rst model/README.rst tests/netlist/README.rst tests/faults/README.rst \
-	  tests/mutants/README.rst
+	  tests/mutants/README.rst tests/rules/README.rst
 
 # early static drop on a placed layout with the workload's power estimate
 DROP_ODB ?= $(BUILD)/cts/cts.odb

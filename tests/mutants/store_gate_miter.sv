@@ -185,9 +185,10 @@ module store_gate_miter (
   `SAME_MACRO(u_bank1_ram3, 7)
 
 `ifndef BIST_FREE
-  // no block is in flight in the line store while a BIST run is active
+  // no block is in flight in the line store while a BIST run is active, from
+  // the second cycle on, where the rule proofs hold it
   always_comb begin
-    assume (!(bist_active && gold.block_active));
+    if (started) assume (!(bist_active && gold.block_active));
   end
 `endif
 
