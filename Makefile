@@ -86,7 +86,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
 FLOORPLAN_HOOKS := flow/config.mk flow/layer_rc.tcl flow/outline.tcl flow/macros.tcl \
-                   flow/scan_swap.tcl flow/pdn.tcl flow/bumps.tcl flow/post_pdn.tcl
+                   flow/scan_swap.tcl flow/sdc_exceptions.tcl flow/pdn.tcl flow/bumps.tcl flow/post_pdn.tcl
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) $(FLOW_SDC) $(FLOORPLAN_HOOKS),$(DONT_USE_CELLS) $(TOOL_VERSIONS))
@@ -119,7 +119,8 @@ $(PLACE_DIR)/placed.odb: $(PLACE_DIR)/detail.sha256 $(PLACE_DIR)/global.odb
 cts: $(CTS_DIR)/cts.odb
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/detail.sha256 FORCE
-	$(call stamp,$(PLACE_DIR)/detail.sha256 flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl flow/timing_summary.tcl $(TEST_SDC),)
+	$(call stamp,$(PLACE_DIR)/detail.sha256 flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl flow/timing_summary.tcl \
+	  flow/sdc_exceptions.tcl $(TEST_SDC),)
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256 $(PLACE_DIR)/placed.odb
 	$(call timed,$(FLOW_MAKE) do-4_1_cts do-4_cts,clock tree,$(CTS_DIR))
@@ -130,7 +131,8 @@ grt: $(ROUTE_DIR)/global.odb
 route: $(ROUTE_DIR)/routed.odb
 
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/inputs.sha256 FORCE
-	$(call stamp,$(CTS_DIR)/inputs.sha256 flow/pre_route.tcl flow/post_route.tcl flow/post_final.tcl $(TEST_SDC),)
+	$(call stamp,$(CTS_DIR)/inputs.sha256 flow/pre_route.tcl flow/post_route.tcl flow/post_final.tcl \
+	  flow/unloaded_cells.tcl $(TEST_SDC),$(GRT_HOLD_REPAIR_ARGS))
 
 $(ROUTE_DIR)/global.odb: $(ROUTE_DIR)/inputs.sha256 $(CTS_DIR)/cts.odb
 	$(call timed,$(FLOW_MAKE) do-5_1_grt,global route,$(ROUTE_DIR))
@@ -154,12 +156,13 @@ ECO_HOLD_MARGIN ?= 0
 ECO_THREADS ?= $(NUM_CORES)
 ECO_FILL_CELLS := $(foreach vt,L SL R,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 ECO_ENV = $(TIMING_ENV) SLOW_LIBS='$(call corner_libs,SS)' FAST_LIBS='$(call corner_libs,FF)' ECO_DIR=$(ECO_DIR) \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_THREADS=$(ECO_THREADS) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_REPAIR_ARGS='$(ECO_HOLD_REPAIR_ARGS)' \
+  ECO_THREADS=$(ECO_THREADS) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.25 \
   FILL_CELLS='$(ECO_FILL_CELLS)' DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/inputs.sha256 FORCE
-	$(call stamp,$(ROUTE_DIR)/inputs.sha256 flow/eco.tcl $(foreach mode,$(ECO_MODES),constraints/$(mode).sdc),$(ECO_MODES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_THREADS))
+	$(call stamp,$(ROUTE_DIR)/inputs.sha256 flow/eco.tcl flow/sdc_exceptions.tcl $(foreach mode,$(ECO_MODES),constraints/$(mode).sdc),$(ECO_MODES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_REPAIR_ARGS) $(ECO_THREADS))
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256 $(ROUTE_DIR)/routed.odb
 	@rm -f $(ECO_DIR)/*.txt $(ECO_DIR)/*.odb $(ECO_DIR)/*.spef $(ECO_DIR)/*.rpt $(ECO_DIR)/*.log
@@ -275,6 +278,9 @@ include handoff.mk
 
 # hold buffers by cause, and each hold check taken apart into skew and data path
 include scripts/hold_census.mk scripts/hold_trace.mk
+
+# clock gate branches against the ungated registers, and cells that drive nothing
+include scripts/clock_gates.mk scripts/unloaded_cells.mk
 
 # proofs that the surviving mutants change no output
 include tests/mutants/mutants.mk

@@ -174,3 +174,285 @@ proc balance_register_tree { block estimate } {
   puts [format "clock tree: clk_reg in test mode %.1f ps ahead of clk, %d delay buffers behind the clock mux, now %.1f ps" \
     $start [llength [delay_stages $block]] $lag]
 }
+
+# RTL clock gates, macro gates aside
+proc rtl_clock_gates { block } {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if { [string match $::env(CLOCK_GATE_MASTERS) [[$inst getMaster] getName]]
+         && ![string match $::env(MACRO_CLOCK_GATES) [$inst getName]] } {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# the net that a clock net's buffers lead back to
+proc clock_root { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [net_driver $net]
+    if { $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  utl::error FLW 943 "clock net [$net getName] is 64 buffers or more from its root"
+}
+
+proc gates_by_root { block gates } {
+  set groups {}
+  foreach gate $gates {
+    dict lappend groups [clock_root [[$gate findITerm CLK] getNet]] $gate
+  }
+  return $groups
+}
+
+# register clock pins reached from a net through buffers, and through clock
+# gates if asked; macros and the clock divider are no sinks here
+proc clock_sinks { net through_gates } {
+  if { ![info exists ::register_clock_pins] } {
+    set ::register_clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+      dict set ::register_clock_pins [get_full_name $pin] $pin
+    }
+  }
+  set sinks {}
+  set nets [list $net]
+  set seen {}
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if { [string match BUF* [$master getName]] } {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif { [string match $::env(CLOCK_GATE_MASTERS) [$master getName]] } {
+        if { $through_gates && [[$inst findITerm GCLK] getNet] ne "NULL" } {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        }
+      } elseif { [dict exists $::register_clock_pins $name] && ![$master isBlock]
+                 && ![string match $::env(CLOCK_DIVIDER_INSTANCE) [$inst getName]] } {
+        lappend sinks [dict get $::register_clock_pins $name]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc ungated_sinks { block clock_net } {
+  return [clock_sinks $clock_net 0]
+}
+
+proc gated_sinks { gate } {
+  return [clock_sinks [[$gate findITerm GCLK] getNet] 1]
+}
+
+proc sink_mean { pins property } {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin $property]
+    if { $arrival ne "" } {
+      set total [expr { $total + $arrival }]
+      incr count
+    }
+  }
+  return [expr { $count ? $total / $count : 0.0 }]
+}
+
+# late arrival at a pin in one scene, the earlier of the two edges that the
+# clock's rising edge launches; get_property only gives the worst over scenes
+proc scene_arrival { pin scene } {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  foreach line [split $text "\n"] {
+    if { [regexp {^\(\S+ \^\) r \S+:(\S+) f \S+:(\S+)} $line -> rise fall] } {
+      set values [lsearch -all -inline -not [list $rise $fall] ---]
+      if { [llength $values] > 0 } {
+        return [tcl::mathfunc::min {*}$values]
+      }
+    }
+  }
+  return ""
+}
+
+# mean late arrival over about 250 pins taken evenly, in each scene
+proc scene_means { pins } {
+  set step [expr { max(1, [llength $pins] / 250) }]
+  set means {}
+  foreach scene $::env(CORNERS) {
+    set total 0.0
+    set count 0
+    for { set index 0 } { $index < [llength $pins] } { incr index $step } {
+      set arrival [scene_arrival [lindex $pins $index] $scene]
+      if { $arrival ne "" } {
+        set total [expr { $total + $arrival }]
+        incr count
+      }
+    }
+    if { $count == 0 } {
+      utl::error FLW 944 "no clock arrival in scene $scene"
+    }
+    lappend means [expr { $total / $count }]
+  }
+  return $means
+}
+
+# offsets of a gate's registers from the ungated mean, slow then fast, and the
+# worse of the two as the cost
+proc gate_offsets { gate base } {
+  set offsets [lmap mean [scene_means [gated_sinks $gate]] reference $base { expr { $mean - $reference } }]
+  return [list [tcl::mathfunc::max {*}[lmap offset $offsets { expr { abs($offset) } }]] {*}$offsets]
+}
+
+proc first_buffers { gate } {
+  set buffers {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  return $buffers
+}
+
+# delay buffers between a gate's clock pin and its tree net, placed at the gate
+proc set_gate_delay { block gate count } {
+  set pin [$gate findITerm CLK]
+  while { 1 } {
+    set net [$pin getNet]
+    set driver [net_driver $net]
+    if { $driver eq "NULL" || ![string match clkbuf_gate_delay_* [$driver getName]] } {
+      break
+    }
+    set upstream [[$driver findITerm A] getNet]
+    $pin disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $pin connect $upstream
+  }
+  set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+  for { set stage 0 } { $stage < $count } { incr stage } {
+    set index [incr ::gate_delay_index]
+    set buffer [odb::dbInst_create $block $master "clkbuf_gate_delay_$index"]
+    set output [odb::dbNet_create $block "clknet_gate_delay_$index"]
+    $output setSigType CLOCK
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$pin getNet]
+    $pin disconnect
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+  }
+}
+
+# the tree builder balances a gated branch at one corner only, so each RTL
+# gate is trimmed at both: its clock pin may move to a nearby net of the
+# ungated tree, and then delay buffers ahead of the gate and the size of the
+# buffers right behind it are chosen together. The gate is slow at SS, so the
+# load of those buffers weighs more at SS, while tree buffers and delay
+# buffers move both corners alike. A change stays only if the worse corner
+# improves. Moving the gate along its wire towards the tree was tried and
+# left out: the routed branch came out later at SS than without the move,
+# where the placement estimate had it earlier.
+proc balance_rtl_gates { block estimate } {
+  set db [ord::get_db]
+  set ::gate_delay_index 0
+  foreach { root gates } [gates_by_root $block [rtl_clock_gates $block]] {
+    set reference [ungated_sinks $block $root]
+    if { [llength $reference] == 0 } {
+      utl::error FLW 945 "no ungated register on [$root getName]"
+    }
+    set tree_nets [clock_tree_nets $block $root]
+    foreach gate $gates {
+      if { [llength [gated_sinks $gate]] == 0 } {
+        utl::error FLW 946 "no register behind clock gate [$gate getName]"
+      }
+      set start [gate_offsets $gate [scene_means $reference]]
+      set best $start
+      set clock_pin [$gate findITerm CLK]
+
+      # nearby tree nets whose driver arrives within twice the worse offset
+      set current [$clock_pin getNet]
+      set current_driver [net_driver $current]
+      set candidates {}
+      if { $current_driver ne "NULL" } {
+        set current_arrival [get_property [get_pins [$current_driver getName]/Y] arrival_max_rise]
+        lassign [$gate getLocation] x0 y0
+        foreach item $tree_nets {
+          lassign $item net driver
+          set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+          lassign [$driver getLocation] x y
+          set distance [expr { double(abs($x - $x0) + abs($y - $y0)) / [$block getDbUnitsPerMicron] }]
+          set shift [expr { $arrival + $::env(MACRO_CLOCK_WIRE_DELAY) * $distance - $current_arrival }]
+          if { $net ne $current && abs($shift) < 2 * [lindex $start 0] } {
+            lappend candidates [list [expr { abs($shift + [lindex $start 1]) }] $net]
+          }
+        }
+      }
+      foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+        set previous [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect [lindex $candidate 1]
+        {*}$estimate
+        set trial [gate_offsets $gate [scene_means $reference]]
+        if { [lindex $trial 0] < [lindex $best 0] } {
+          set best $trial
+        } else {
+          $clock_pin disconnect
+          $clock_pin connect $previous
+        }
+      }
+
+      # delay buffers and sizes together
+      set buffers [first_buffers $gate]
+      set choice [list 0 [lmap buffer $buffers { [$buffer getMaster] getName }]]
+      for { set count 0 } { $count <= $::env(CLOCK_GATE_DELAY_MAX_STAGES) } { incr count } {
+        set_gate_delay $block $gate $count
+        {*}$estimate
+        set base [scene_means $reference]
+        foreach size $::env(CLOCK_BUFFERS) {
+          set master [$db findMaster $size]
+          if { $master eq "NULL" } {
+            utl::error FLW 947 "clock buffer $size not found"
+          }
+          foreach buffer $buffers {
+            $buffer swapMaster $master
+          }
+          {*}$estimate
+          set trial [gate_offsets $gate $base]
+          if { [lindex $trial 0] < [lindex $best 0] } {
+            set best $trial
+            set choice [list $count [lrepeat [llength $buffers] $size]]
+          }
+        }
+      }
+      lassign $choice count masters
+      set_gate_delay $block $gate $count
+      foreach buffer $buffers master $masters {
+        $buffer swapMaster [$db findMaster $master]
+      }
+      {*}$estimate
+      set final [gate_offsets $gate [scene_means $reference]]
+      puts [format "clock tree: %s from the ungated mean %+.1f ps (%s) and %+.1f ps (%s), before the trim %+.1f and %+.1f ps;\
+        %d delay buffers, %s behind it" \
+        [$gate getName] [lindex $final 1] [lindex $::env(CORNERS) 0] [lindex $final 2] [lindex $::env(CORNERS) 1] \
+        [lindex $start 1] [lindex $start 2] $count [join [lsort -unique $masters] ", "]]
+    }
+  }
+}

@@ -98,16 +98,20 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CLOCK_DIVIDER_INSTANCE = u_clock_reset.divider_q$$_DFF_P_
 export MACRO_CLOCK_GATES = *.u_clock_gate.u_icg
+export CLOCK_GATE_MASTERS = ICG*
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_DELAY_MAX_STAGES = 16
 export CLOCK_TEST_MODE_LAG = 20
+# delay buffers that the trim of an RTL clock gate may put ahead of it
+export CLOCK_GATE_DELAY_MAX_STAGES = 2
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 # macro clocks aim this many ps ahead of the mean register, counting 0.6 ps
 # a micron for the wire to the chosen tree net
 export MACRO_CLOCK_LEAD = 40
 export MACRO_CLOCK_WIRE_DELAY = 0.6
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
-  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 40 -sink_clustering_enable -repair_clock_nets
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_L -max_skew 40 -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export MODE_SDC = $(FLOW_SDC)
 export CAPTURE_SDC = $(TEST_SDC)
@@ -120,8 +124,10 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 8
 export CTS_DIR = $(STAGE_DIR)/cts
 
-# routing
+# routing; the global-route stage repairs in its own hook, so that the hold
+# repair there takes the tool's option for ends under the margin alone
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3

@@ -21,6 +21,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
+source flow/sdc_exceptions.tcl
 source $::env(LAYER_RC)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -86,7 +87,7 @@ if { $setup_miss } {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_gate_cloning
 }
 if { $hold_miss } {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_REPAIR_ARGS)
 }
 
 # only new and resized cells move

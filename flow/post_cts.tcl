@@ -42,6 +42,7 @@ estimate_parasitics -placement
 
 tap_macro_gates $block $::macro_clock_gates {estimate_parasitics -placement}
 balance_register_tree $block {estimate_parasitics -placement}
+balance_rtl_gates $block {estimate_parasitics -placement}
 detailed_placement
 
 global_connect
@@ -51,6 +52,7 @@ source $::env(FLOW_DIR)/scan_reorder.tcl
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/sdc_exceptions.tcl
 estimate_parasitics -placement
 
 repair_timing_helper
@@ -60,10 +62,12 @@ repair_timing_helper
 read_sdc $::env(CAPTURE_SDC)
 delete_generated_clock [get_clocks clk_reg]
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/sdc_exceptions.tcl
 estimate_parasitics -placement
 repair_timing_helper -setup -setup_margin $::env(CAPTURE_SETUP_MARGIN)
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/sdc_exceptions.tcl
 estimate_parasitics -placement
 repair_timing_helper
 

@@ -1,3 +1,10 @@
+# design rules on the global routes
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
 # capture-mode setup once more on the global routes, as after the tree;
 # the functional constraints are read last, so they go on to the next stages.
 # Each stage is a new session, so the tree is declared again, else the port
@@ -6,6 +13,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CAPTURE_SDC)
 delete_generated_clock [get_clocks clk_reg]
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/sdc_exceptions.tcl
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing_helper -setup -setup_margin $::env(CAPTURE_SETUP_MARGIN)
@@ -14,9 +22,10 @@ global_route -end_incremental
 
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/sdc_exceptions.tcl
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing_helper
+repair_timing_helper {*}$::env(GRT_HOLD_REPAIR_ARGS)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -322,6 +322,45 @@ foreach tie $ties {
   }
 }
 
+# repair inverters that drive nothing after the timing-driven placement and the
+# stitch are removed here, because every later stage would carry them to the
+# final check (flow/unloaded_cells.tcl)
+set unloaded {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isSequential] || [$master isBlock] } {
+    continue
+  }
+  set outputs 0
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if { $net ne "NULL" } {
+      incr loads [llength [$net getBTerms]]
+      foreach load [$net getITerms] {
+        incr loads [$load isInputSignal]
+      }
+    }
+  }
+  if { $outputs > 0 && $loads == 0 } {
+    lappend unloaded $inst
+  }
+}
+foreach inst $unloaded {
+  set nets [lmap iterm [$inst getITerms] { expr { [$iterm isOutputSignal] ? [$iterm getNet] : [continue] } }]
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    if { $net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+puts "scan stitch: [llength $unloaded] cells that drove nothing removed"
+
 global_connect
 
 set stream [open $::env(SCAN_CHAINS_FILE) w]

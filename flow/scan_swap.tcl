@@ -15,6 +15,16 @@ if { $scan_enable eq "NULL" } {
   utl::error FLW 910 "scan enable net $::env(SCAN_ENABLE_PORT) not found"
 }
 
+# the timer deletes an exception, with a warning, once every flop that it names
+# is destroyed, so the BIST result exceptions are taken back here and applied
+# again by name after the swap
+set bist_result [get_cells -quiet {u_mbist.bist_pass* u_mbist.bist_fail_map*}]
+if { [llength $bist_result] == 0 } {
+  utl::error FLW 911 "no BIST result register found ahead of the scan swap"
+}
+unset_path_exceptions -from $bist_result -to [get_clocks tck]
+unset_path_exceptions -hold -from $bist_result -to [get_clocks tck]
+
 set swapped 0
 array set kept {}
 foreach inst [$block getInsts] {
@@ -69,3 +79,5 @@ puts "scan swap: $swapped flops swapped"
 foreach reason [lsort [array names kept]] {
   puts "scan swap: $kept($reason) not swapped ($reason)"
 }
+
+source $::env(FLOW_DIR)/sdc_exceptions.tcl

@@ -2,7 +2,7 @@
 # reads the pass flag and fail map only after the synchronized done, so the
 # path is bounded to one clk period and has no hold check
 set bist_result_pattern {u_mbist.bist_pass* u_mbist.bist_fail_map*}
-set bist_result_bound 1000
+set ::bist_result_bound 1000
 
 # a register that the netlist edits after read_sdc (the scan swap destroys
 # and creates each flop) takes its exceptions along, so they are applied
@@ -11,7 +11,7 @@ set bist_result [get_cells -quiet $bist_result_pattern]
 if { [llength $bist_result] == 0 } {
   utl::error FLW 980 "BIST result exceptions match nothing: no cell matches $bist_result_pattern"
 }
-set_max_delay $bist_result_bound -ignore_clock_latency -from $bist_result -to [get_clocks tck]
+set_max_delay $::bist_result_bound -ignore_clock_latency -from $bist_result -to [get_clocks tck]
 set_false_path -hold -from $bist_result -to [get_clocks tck]
 
 # each register's worst late path to tck must end on the bound, and none may

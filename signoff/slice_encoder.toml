@@ -241,3 +241,10 @@ patch = "tests/faults/eco_report_lost.patch"
 command = "make --no-print-directory eco -o build/slice_encoder/route/routed.odb ECO_HOLD_MARGIN=20 ECO_MODES=func ECO_DIR=build/slice_encoder/eco-fault"
 says = "ECO FAIL"
 needs = ["build/slice_encoder/route/routed.odb"]
+
+[[fault]]
+name = "unloaded_cell"
+build = "python3 tests/faults/damage.py unloaded-cell build/slice_encoder/route/final.def"
+command = "make --no-print-directory unloaded-cells -o build/slice_encoder/route/final.def"
+says = "FAIL cells that drive nothing"
+needs = ["build/slice_encoder/route/final.def"]
