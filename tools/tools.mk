@@ -20,8 +20,16 @@ synthesis_summary = grep -h "FLOW-040\|FLOW-042\|FLOW-044\|OUT-012" $(1)/synth.l
 synthesis_constraints_check = if grep -h "SDC-002" $(1)/synth.log; then \
   echo "synthesis could not apply all constraints"; exit 1; fi
 
+# the global-route stage pads hold only at the ends under the margin; without
+# this option the router keeps padding ends that already meet it
+GRT_HOLD_REPAIR_ARGS ?= -hold_missed_only
+
+# the ECO stage pads only the ends under its hold margin as well; without the
+# option it added 341 buffers for 5 such ends in a trial build of release 1.2
+ECO_HOLD_REPAIR_ARGS ?= -hold_missed_only
+
 # the flow's make runs every layout step in the router
-FLOW_TOOL_VARS = OPENROAD_EXE=$(ROUTER)
+FLOW_TOOL_VARS = OPENROAD_EXE=$(ROUTER) GRT_HOLD_REPAIR_ARGS='$(GRT_HOLD_REPAIR_ARGS)'
 
 # the project's own timing scripts run in the router too
 TIMER = $(ROUTER) -exit
