@@ -150,9 +150,11 @@ ECO_MODES ?= func capture shift bist
 # capture-mode paths across the core are repaired before routing on
 # estimated wires only, and reach 15 ps here on extracted wires (33 ps at
 # sign-off) against 31 ps in func; a 25 ps setup margin buys them back by
-# resizing a few cells. Hold needs no margin beyond the flow's own.
+# resizing a few cells. Hold takes the flow's own 8 ps margin again on
+# extracted wires: the global-route stage pads only the ends under it on its
+# estimates, and a few crossings into clk_reg lose up to 20 ps once extracted.
 ECO_SETUP_MARGIN ?= 25
-ECO_HOLD_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 8
 ECO_THREADS ?= $(NUM_CORES)
 ECO_FILL_CELLS := $(foreach vt,L SL R,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 ECO_ENV = $(TIMING_ENV) SLOW_LIBS='$(call corner_libs,SS)' FAST_LIBS='$(call corner_libs,FF)' ECO_DIR=$(ECO_DIR) \
