@@ -280,6 +280,7 @@ include handoff.mk
 
 # hold buffers by cause, and each hold check taken apart into skew and data path
 include scripts/hold_census.mk scripts/hold_trace.mk
+include scripts/register_census.mk
 
 # clock gate branches against the ungated registers, and cells that drive nothing
 include scripts/clock_gates.mk scripts/unloaded_cells.mk

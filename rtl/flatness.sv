@@ -1,6 +1,7 @@
 module flatness (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic [23:0]  pend_flat_thresh,
 
@@ -46,6 +47,8 @@ module flatness (
   logic [10:0] span [3];
   logic [2:0]  component_flat;
   logic [23:0] thresh;
+  logic        threshold_enable;
+  logic        clk_threshold;
 
   always_comb begin
     for (int i = 0; i < 24; i++) begin
@@ -87,10 +90,17 @@ module flatness (
   end
 
   // thresholds of the slice, taken with its first block
-  always_ff @(posedge clk) begin
-    if (blk_valid && blk_slice_first) begin
-      thresh <= pend_flat_thresh;
-    end
+  assign threshold_enable = blk_valid & blk_slice_first;
+
+  clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (threshold_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_threshold)
+  );
+
+  always_ff @(posedge clk_threshold) begin
+    thresh <= pend_flat_thresh;
   end
 
   // second stage, without the line above in the first block row

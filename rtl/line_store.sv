@@ -82,6 +82,8 @@ module line_store (
   logic        block_slice_first;
   logic        block_first_row;
   logic        block_last;
+  logic        row_state_enable;
+  logic        clk_row_state;
 
   // macro access
   logic [1:0]  mem_ce;
@@ -97,6 +99,12 @@ module line_store (
   logic         second_from_hold;
   logic [255:0] stage_first;
   logic [255:0] stage_above;
+  logic         stage_first_enable;
+  logic         stage_above_enable;
+  logic         block_output_enable;
+  logic         clk_stage_first;
+  logic         clk_stage_above;
+  logic         clk_block_output;
 
   // activity
   logic [9:0] units_accepted;
@@ -208,8 +216,6 @@ module line_store (
     if (reset) begin
       row_update <= 1'b0;
       start_pending <= 1'b0;
-      row_first <= 1'b0;
-      rows_left <= '0;
     end else begin
       row_update <= issue & row_start;
       if (unit_accept && unit_slice_start) begin
@@ -217,10 +223,25 @@ module line_store (
       end else if (row_update) begin
         start_pending <= 1'b0;
       end
-      if (row_update) begin
-        row_first <= start_pending;
-        rows_left <= start_pending ? pend_slice_rows : rows_left - 11'd1;
-      end
+    end
+  end
+
+  assign row_state_enable = reset | row_update;
+
+  clock_gate u_row_state_gate (
+    .clk         (clk),
+    .enable      (row_state_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_row_state)
+  );
+
+  always_ff @(posedge clk_row_state) begin
+    if (reset) begin
+      row_first <= 1'b0;
+      rows_left <= '0;
+    end else begin
+      row_first <= start_pending;
+      rows_left <= start_pending ? pend_slice_rows : rows_left - 11'd1;
     end
   end
 
@@ -282,21 +303,47 @@ module line_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_active && phase == 3'd2) begin
-      stage_first <= read_data;
-    end
-    if (block_active && phase == 3'd3) begin
-      stage_above <= read_data;
-    end
-    if (block_active && phase == 3'd4) begin
-      ls_first_unit <= stage_first;
-      ls_above_unit <= stage_above;
-      ls_second_unit <= second_from_hold ? hold_data : read_data;
-      ls_slice_first <= block_slice_first;
-      ls_first_row <= block_first_row;
-      ls_last <= block_last;
-    end
+  // each stage loads in one phase of a block
+  assign stage_first_enable = block_active & phase == 3'd2;
+  assign stage_above_enable = block_active & phase == 3'd3;
+  assign block_output_enable = block_active & phase == 3'd4;
+
+  clock_gate u_stage_first_gate (
+    .clk         (clk),
+    .enable      (stage_first_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage_first)
+  );
+
+  clock_gate u_stage_above_gate (
+    .clk         (clk),
+    .enable      (stage_above_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage_above)
+  );
+
+  clock_gate u_block_output_gate (
+    .clk         (clk),
+    .enable      (block_output_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_block_output)
+  );
+
+  always_ff @(posedge clk_stage_first) begin
+    stage_first <= read_data;
+  end
+
+  always_ff @(posedge clk_stage_above) begin
+    stage_above <= read_data;
+  end
+
+  always_ff @(posedge clk_block_output) begin
+    ls_first_unit <= stage_first;
+    ls_above_unit <= stage_above;
+    ls_second_unit <= second_from_hold ? hold_data : read_data;
+    ls_slice_first <= block_slice_first;
+    ls_first_row <= block_first_row;
+    ls_last <= block_last;
   end
 
   // activity

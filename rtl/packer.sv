@@ -1,6 +1,7 @@
 module packer (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic         coef_valid,
   input  logic [719:0] coef_data,
@@ -80,6 +81,7 @@ module packer (
   logic         capture;
   logic [719:0] slot_coef;
   logic [511:0] slot_pixels;
+  logic         clk_slot_pixels;
 
   assign capture = (coef_valid | port_waiting) & (~slot_full | slot_release);
 
@@ -97,10 +99,20 @@ module packer (
   always_ff @(posedge clk) begin
     if (capture) begin
       slot_coef <= coef_data;
-      slot_pixels <= coef_pixels;
     end else if (requant_on) begin
       slot_coef <= {180'd0, slot_coef[719:180]};
     end
+  end
+
+  clock_gate u_slot_pixels_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (clk_slot_pixels)
+  );
+
+  always_ff @(posedge clk_slot_pixels) begin
+    slot_pixels <= coef_pixels;
   end
 
   // requantization, 12 coefficients a cycle
@@ -158,33 +170,60 @@ module packer (
   logic [6:0]  block_stuff;
   logic        block_raw;
   logic        block_last;
+  logic        clk_group_codes;
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 3; j++) begin
-      if (requant_on && quarter == 2'(j)) begin
-        for (int g = 0; g < 3; g++) begin
-          early_planes[3*j+g] <= fresh_planes[g];
-          early_sparse[3*j+g] <= fresh_sparse[g];
-          early_index[3*j+g] <= fresh_index[g];
-        end
-      end
+  // codes of the first three quarters, one gate for each
+  for (genvar j = 0; j < 3; j++) begin : g_early
+    logic       early_enable;
+    logic       clk_early;
+    logic [3:0] planes [3];
+    logic [2:0] sparse;
+    logic [1:0] index [3];
+
+    assign early_enable = requant_on & quarter == 2'(j);
+
+    clock_gate u_early_gate (
+      .clk         (clk),
+      .enable      (early_enable),
+      .test_enable (scan_en),
+      .gated_clk   (clk_early)
+    );
+
+    always_ff @(posedge clk_early) begin
+      planes <= fresh_planes;
+      sparse <= fresh_sparse;
+      index <= fresh_index;
     end
-    if (slot_release) begin
-      for (int g = 0; g < 9; g++) begin
-        group_planes[g] <= early_planes[g];
-        group_sparse[g] <= early_sparse[g];
-        group_index[g] <= early_index[g];
-      end
-      for (int g = 0; g < 3; g++) begin
-        group_planes[9+g] <= fresh_planes[g];
-        group_sparse[9+g] <= fresh_sparse[g];
-        group_index[9+g] <= fresh_index[g];
-      end
-      block_header <= {dec_raw, dec_flat, dec_lane};
-      block_stuff <= dec_stuff;
-      block_raw <= dec_raw;
-      block_last <= dec_last;
+
+    for (genvar g = 0; g < 3; g++) begin : g_code
+      assign early_planes[3*j+g] = planes[g];
+      assign early_sparse[3*j+g] = sparse[g];
+      assign early_index[3*j+g] = index[g];
     end
+  end
+
+  clock_gate u_group_codes_gate (
+    .clk         (clk),
+    .enable      (slot_release),
+    .test_enable (scan_en),
+    .gated_clk   (clk_group_codes)
+  );
+
+  always_ff @(posedge clk_group_codes) begin
+    for (int g = 0; g < 9; g++) begin
+      group_planes[g] <= early_planes[g];
+      group_sparse[g] <= early_sparse[g];
+      group_index[g] <= early_index[g];
+    end
+    for (int g = 0; g < 3; g++) begin
+      group_planes[9+g] <= fresh_planes[g];
+      group_sparse[9+g] <= fresh_sparse[g];
+      group_index[9+g] <= fresh_index[g];
+    end
+    block_header <= {dec_raw, dec_flat, dec_lane};
+    block_stuff <= dec_stuff;
+    block_raw <= dec_raw;
+    block_last <= dec_last;
   end
 
   // plane conveyor: each column moves up two rows a cycle, so that a block written

@@ -1,6 +1,7 @@
 module pixel_input (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic         pix_valid,
   output logic         pix_ready,
@@ -51,6 +52,8 @@ module pixel_input (
   logic        last_pair_next;
   logic        dropped_pair;
   logic        start_error;
+  logic        pending_enable;
+  logic        clk_pending;
 
   // converted pair
   logic [31:0] pixel_left;
@@ -115,16 +118,29 @@ module pixel_input (
   always_ff @(posedge clk) begin
     if (reset) begin
       pend_update <= 1'b0;
+    end else begin
+      pend_update <= pair_start;
+    end
+  end
+
+  assign pending_enable = reset | pair_start;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pending_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_pending)
+  );
+
+  always_ff @(posedge clk_pending) begin
+    if (reset) begin
       pend_slice_rows <= '0;
       pend_init_fullness <= '0;
       pend_flat_thresh <= '0;
     end else begin
-      pend_update <= pair_start;
-      if (pair_start) begin
-        pend_slice_rows <= cfg_slice_rows;
-        pend_init_fullness <= cfg_init_fullness;
-        pend_flat_thresh <= cfg_flat_thresh;
-      end
+      pend_slice_rows <= cfg_slice_rows;
+      pend_init_fullness <= cfg_init_fullness;
+      pend_flat_thresh <= cfg_flat_thresh;
     end
   end
 

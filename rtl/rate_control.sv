@@ -131,6 +131,7 @@ module rate_control #(
   logic [5:0]  table_address;
   logic [27:0] entry;
   logic [14:0] loop_fullness;
+  logic        clk_table_read;
 
   assign init_read = init_wanted & ~step4;
   // no new access once the core reset is on its way, so a request that the
@@ -187,10 +188,15 @@ module rate_control #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_wait) begin
-      table_rdata <= entry;
-    end
+  clock_gate u_table_read_gate (
+    .clk         (clk),
+    .enable      (access_wait),
+    .test_enable (scan_en),
+    .gated_clk   (clk_table_read)
+  );
+
+  always_ff @(posedge clk_table_read) begin
+    table_rdata <= entry;
   end
 
   // entry decode: budget and both window starts
@@ -243,25 +249,52 @@ module rate_control #(
   logic [9:0]  init_budget;
   logic [3:0]  init_flat_start;
   logic [3:0]  init_coded_start;
+  logic        slice_start;
+  logic        history_enable;
+  logic        clk_init;
+  logic        clk_history;
 
-  always_ff @(posedge clk) begin
-    if (init_return) begin
-      init_fullness <= pend_init_fullness;
-      init_budget <= entry_budget;
-      init_flat_start <= entry_flat_start;
-      init_coded_start <= entry_coded_start;
+  clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (init_return),
+    .test_enable (scan_en),
+    .gated_clk   (clk_init)
+  );
+
+  always_ff @(posedge clk_init) begin
+    init_fullness <= pend_init_fullness;
+    init_budget <= entry_budget;
+    init_flat_start <= entry_flat_start;
+    init_coded_start <= entry_coded_start;
+  end
+
+  assign slice_start = sizes_valid & sizes_slice_first;
+  assign history_enable = slice_start | step5;
+
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (history_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_history)
+  );
+
+  always_ff @(posedge clk_history) begin
+    if (slice_start) begin
+      history_fullness <= init_fullness;
+      history_budget <= init_budget;
+    end else begin
+      history_fullness <= loop_fullness;
+      history_budget <= entry_budget;
     end
   end
 
+  // the window starts keep their load enables: the older pair loads on a
+  // condition of its own, and an array stays on one clock
   always_ff @(posedge clk) begin
-    if (sizes_valid && sizes_slice_first) begin
-      history_fullness <= init_fullness;
-      history_budget <= init_budget;
+    if (slice_start) begin
       history_flat_start[0] <= init_flat_start;
       history_coded_start[0] <= init_coded_start;
     end else if (step5) begin
-      history_fullness <= loop_fullness;
-      history_budget <= entry_budget;
       history_flat_start[0] <= entry_flat_start;
       history_coded_start[0] <= entry_coded_start;
       history_flat_start[1] <= history_flat_start[0];
@@ -308,6 +341,7 @@ module rate_control #(
   logic [2:0] chosen_lane;
   logic [9:0] chosen_size;
   logic       chosen_raw;
+  logic       clk_chosen;
 
   always_comb begin
     lane = 3'(LANES - 1);
@@ -320,17 +354,23 @@ module rate_control #(
 
   assign raw_flags = 8'(sizes_raw);
 
-  always_ff @(posedge clk) begin
-    if (step1) begin
-      chosen_lane <= lane;
-      chosen_size <= sizes[10*lane +: 10];
-      chosen_raw <= raw_flags[lane];
-    end
+  clock_gate u_chosen_gate (
+    .clk         (clk),
+    .enable      (step1),
+    .test_enable (scan_en),
+    .gated_clk   (clk_chosen)
+  );
+
+  always_ff @(posedge clk_chosen) begin
+    chosen_lane <= lane;
+    chosen_size <= sizes[10*lane +: 10];
+    chosen_raw <= raw_flags[lane];
   end
 
   // step 2: fullness, stuffing and the decision
   logic signed [16:0] balance;
   logic [14:0]        next_fullness;
+  logic               clk_decision;
 
   assign balance = $signed({2'b00, history_fullness}) + $signed({7'd0, chosen_size}) - 17'sd128;
 
@@ -344,16 +384,21 @@ module rate_control #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step2) begin
-      loop_fullness <= next_fullness;
-      dec_qp <= sizes_start + 4'(chosen_lane);
-      dec_lane <= chosen_lane;
-      dec_raw <= chosen_raw;
-      dec_flat <= queue_flat[0];
-      dec_stuff <= balance < 17'sd0 ? 7'(-balance) : 7'd0;
-      dec_last <= sizes_last;
-    end
+  clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (step2),
+    .test_enable (scan_en),
+    .gated_clk   (clk_decision)
+  );
+
+  always_ff @(posedge clk_decision) begin
+    loop_fullness <= next_fullness;
+    dec_qp <= sizes_start + 4'(chosen_lane);
+    dec_lane <= chosen_lane;
+    dec_raw <= chosen_raw;
+    dec_flat <= queue_flat[0];
+    dec_stuff <= balance < 17'sd0 ? 7'(-balance) : 7'd0;
+    dec_last <= sizes_last;
   end
 
   // decision strobe and statistics

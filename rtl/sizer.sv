@@ -3,6 +3,7 @@ module sizer #(
 ) (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
 
   input  logic                coef_valid,
   input  logic [719:0]        coef_data,
@@ -231,6 +232,8 @@ module sizer #(
   end
 
   // lane sizes
+  logic clk_sizes;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       sizes_valid <= 1'b0;
@@ -239,16 +242,21 @@ module sizer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s3_done) begin
-      for (int i = 0; i < LANES; i++) begin
-        sizes_raw[i] <= total[i] > 10'(RAW_SIZE);
-        sizes[10*i +: 10] <= total[i] > 10'(RAW_SIZE) ? 10'(RAW_SIZE) : total[i];
-      end
-      sizes_start <= start;
-      sizes_slice_first <= slice_first;
-      sizes_last <= last;
+  clock_gate u_sizes_gate (
+    .clk         (clk),
+    .enable      (s3_done),
+    .test_enable (scan_en),
+    .gated_clk   (clk_sizes)
+  );
+
+  always_ff @(posedge clk_sizes) begin
+    for (int i = 0; i < LANES; i++) begin
+      sizes_raw[i] <= total[i] > 10'(RAW_SIZE);
+      sizes[10*i +: 10] <= total[i] > 10'(RAW_SIZE) ? 10'(RAW_SIZE) : total[i];
     end
+    sizes_start <= start;
+    sizes_slice_first <= slice_first;
+    sizes_last <= last;
   end
 
 endmodule

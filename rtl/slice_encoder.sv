@@ -222,6 +222,7 @@ module slice_encoder #(
   pixel_input u_pixel_input (
     .clk                (clk),
     .reset              (core_reset),
+    .scan_en            (scan_en),
     .pix_valid          (pix_valid),
     .pix_ready          (pix_ready),
     .pix_data           (pix_data),
@@ -293,6 +294,7 @@ module slice_encoder #(
   flatness u_flatness (
     .clk              (clk_datapath),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .pend_flat_thresh (pend_flat_thresh),
     .blk_valid        (blk_valid),
     .blk_pixels       (blk_pixels),
@@ -307,6 +309,7 @@ module slice_encoder #(
   transform u_transform (
     .clk              (clk_datapath),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .blk_valid        (blk_valid),
     .blk_pixels       (blk_pixels),
     .blk_slice_first  (blk_slice_first),
@@ -323,6 +326,7 @@ module slice_encoder #(
   ) u_sizer (
     .clk               (clk_datapath),
     .reset             (core_reset),
+    .scan_en           (scan_en),
     .coef_valid        (coef_valid),
     .coef_data         (coef_data),
     .coef_slice_first  (coef_slice_first),
@@ -387,6 +391,7 @@ module slice_encoder #(
   packer u_packer (
     .clk         (clk_datapath),
     .reset       (core_reset),
+    .scan_en     (scan_en),
     .coef_valid  (coef_valid),
     .coef_data   (coef_data),
     .coef_pixels (coef_pixels),

@@ -1,6 +1,7 @@
 module transform (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic         blk_valid,
   input  logic [511:0] blk_pixels,
@@ -35,6 +36,8 @@ module transform (
   logic signed [14:0] column [3][16];
 
   logic [2:0] delay;
+  logic       clk_row_two;
+  logic       clk_coef_pixels;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
@@ -66,18 +69,23 @@ module transform (
 
   // loaded one cycle before the coefficients, which then need no enable,
   // and each value kept at the width that its range needs
-  always_ff @(posedge clk) begin
-    if (delay[1]) begin
-      for (int c = 0; c < 3; c++) begin
-        for (int r = 0; r < 2; r++) begin
-          row_two_narrow[c][r][0] <= 11'(row_two[c][r][0]);
-          row_two_narrow[c][r][1] <= 11'(row_two[c][r][1]);
-          for (int i = 0; i < 4; i++) begin
-            row_two_middle[c][r][i] <= 12'(row_two[c][r][2 + i]);
-          end
-          row_two_wide[c][r][0] <= row_two[c][r][6];
-          row_two_wide[c][r][1] <= row_two[c][r][7];
+  clock_gate u_row_two_gate (
+    .clk         (clk),
+    .enable      (delay[1]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_row_two)
+  );
+
+  always_ff @(posedge clk_row_two) begin
+    for (int c = 0; c < 3; c++) begin
+      for (int r = 0; r < 2; r++) begin
+        row_two_narrow[c][r][0] <= 11'(row_two[c][r][0]);
+        row_two_narrow[c][r][1] <= 11'(row_two[c][r][1]);
+        for (int i = 0; i < 4; i++) begin
+          row_two_middle[c][r][i] <= 12'(row_two[c][r][2 + i]);
         end
+        row_two_wide[c][r][0] <= row_two[c][r][6];
+        row_two_wide[c][r][1] <= row_two[c][r][7];
       end
     end
   end
@@ -129,11 +137,19 @@ module transform (
         coef_data[15 * (16 * c + k) +: 15] <= column[c][k];
       end
     end
-    if (delay[2]) begin
-      coef_pixels <= blk_pixels;
-      coef_slice_first <= blk_slice_first;
-      coef_last <= blk_last;
-    end
+  end
+
+  clock_gate u_coef_pixels_gate (
+    .clk         (clk),
+    .enable      (delay[2]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_coef_pixels)
+  );
+
+  always_ff @(posedge clk_coef_pixels) begin
+    coef_pixels <= blk_pixels;
+    coef_slice_first <= blk_slice_first;
+    coef_last <= blk_last;
   end
 
 endmodule

@@ -10,7 +10,8 @@ MACRO_GATE_PATCH ?= tests/mutants/macro_gate.patch
 
 queue_first_UNIT := rate_control
 queue_first_PATCH = $(QUEUE_FIRST_PATCH)
-queue_first_SOURCES := rtl/slice_encoder_pkg.sv tests/mutants/table_box.sv rtl/rate_control.sv tests/mutants/rate_control_miter.sv
+queue_first_SOURCES := rtl/slice_encoder_pkg.sv tests/mutants/gate_model.sv rtl/clock_gate.sv tests/mutants/table_box.sv \
+  rtl/rate_control.sv tests/mutants/rate_control_miter.sv tests/mutants/gated_flops.v
 
 init_return_UNIT := rate_control
 init_return_PATCH = $(INIT_RETURN_PATCH)
@@ -25,7 +26,7 @@ store_gate_PATCH = $(MACRO_GATE_PATCH)
 store_gate_HOST := line_store
 store_gate_INSTANCE := u_bank0_ram1
 store_gate_SOURCES := tests/mutants/store_models.sv rtl/clock_gate.sv rtl/sram_256x64.sv rtl/line_store.sv \
-  tests/mutants/store_gate_miter.sv
+  tests/mutants/store_gate_miter.sv tests/mutants/gated_flops.v
 
 MUTANT_PROOFS := queue_first init_return macro_gate store_gate
 

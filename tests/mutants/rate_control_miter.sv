@@ -182,6 +182,15 @@ module rate_control_miter #(
     assert (gold.table_address == mutant.table_address);
   end
 
+`ifndef SCAN_FREE
+  // The unit's own clock gates pass every edge while scan_en is high, where the
+  // RTL has no scan path and the flops shift scan data instead, so the proofs
+  // hold scan_en low.
+  always_comb begin
+    assume (!scan_en);
+  end
+`endif
+
 `ifdef BLOCK_TIMING
   // block strobes: at most one flat flag in 8 cycles, and the lane sizes of
   // each block a fixed number of cycles after its flat flag

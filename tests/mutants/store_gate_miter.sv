@@ -192,6 +192,15 @@ module store_gate_miter (
   end
 `endif
 
+`ifndef SCAN_FREE
+  // The line store's own clock gates pass every edge while scan_en is high,
+  // where the RTL has no scan path and the flops shift scan data instead, so
+  // the proof holds scan_en low.
+  always_comb begin
+    assume (!scan_en);
+  end
+`endif
+
   // read side invariants, which make the proof inductive: each read of a
   // block follows an access to the bank that it selects
   logic [3:0] bank0_shared;

@@ -3,8 +3,9 @@
 # block is free, so the proof stands for it and must fail on the variant in which
 # the update wins.
 PEAK_PROOF_DIR := $(BUILD)/proofs/peak_clear
-PEAK_PROOF_FILES := rtl/slice_encoder_pkg.sv rtl/rate_control.sv \
-  tests/peak_clear/table_free.sv tests/peak_clear/peak_clear_check.sv tests/peak_clear/peak_clear.sby
+PEAK_PROOF_FILES := rtl/slice_encoder_pkg.sv rtl/rate_control.sv rtl/clock_gate.sv tests/mutants/gate_model.sv \
+  tests/mutants/gated_flops.v tests/peak_clear/table_free.sv tests/peak_clear/peak_clear_check.sv \
+  tests/peak_clear/peak_clear.sby
 
 .PHONY: peak-clear-proof
 peak-clear-proof:
