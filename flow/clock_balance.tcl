@@ -314,10 +314,21 @@ proc scene_means { pins } {
   return $means
 }
 
-# offsets of a gate's registers from the ungated mean, slow then fast, and the
-# worse of the two as the cost
+# how far behind the ungated mean a gate's registers are aimed, in ps
+proc gate_aim { gate } {
+  foreach { pattern aim } $::env(CLOCK_GATE_AIMS) {
+    if { [string match $pattern [$gate getName]] } {
+      return $aim
+    }
+  }
+  return 0.0
+}
+
+# offsets of a gate's registers from their aim, slow then fast, and the worse
+# of the two as the cost
 proc gate_offsets { gate base } {
-  set offsets [lmap mean [scene_means [gated_sinks $gate]] reference $base { expr { $mean - $reference } }]
+  set aim [gate_aim $gate]
+  set offsets [lmap mean [scene_means [gated_sinks $gate]] reference $base { expr { $mean - $reference - $aim } }]
   return [list [tcl::mathfunc::max {*}[lmap offset $offsets { expr { abs($offset) } }]] {*}$offsets]
 }
 
@@ -449,10 +460,38 @@ proc balance_rtl_gates { block estimate } {
       }
       {*}$estimate
       set final [gate_offsets $gate [scene_means $reference]]
-      puts [format "clock tree: %s from the ungated mean %+.1f ps (%s) and %+.1f ps (%s), before the trim %+.1f and %+.1f ps;\
-        %d delay buffers, %s behind it" \
-        [$gate getName] [lindex $final 1] [lindex $::env(CORNERS) 0] [lindex $final 2] [lindex $::env(CORNERS) 1] \
+      puts [format "clock tree: %s aimed %+.1f ps from the ungated mean, off the aim by %+.1f ps (%s) and %+.1f ps (%s),\
+        before the trim %+.1f and %+.1f ps; %d delay buffers, %s behind it" \
+        [$gate getName] [gate_aim $gate] [lindex $final 1] [lindex $::env(CORNERS) 0] [lindex $final 2] [lindex $::env(CORNERS) 1] \
         [lindex $start 1] [lindex $start 2] $count [join [lsort -unique $masters] ", "]]
     }
   }
+  remove_unloaded_clock_buffers $block
+}
+
+# a gate that moved to another tree net can leave the buffer that fed it with
+# no load, and so can the buffer ahead of that one
+proc remove_unloaded_clock_buffers { block } {
+  set removed 0
+  set found 1
+  while { $found } {
+    set found 0
+    foreach inst [$block getInsts] {
+      if { ![string match BUF* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if { $output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getBTerms]] > 0 } {
+        continue
+      }
+      set loads [lsearch -all -inline -not [lmap iterm [$output getITerms] { expr { [$iterm isInputSignal] } }] 0]
+      if { [llength $loads] == 0 } {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set found 1
+      }
+    }
+  }
+  puts "clock tree: $removed clock buffers left without a load removed"
 }

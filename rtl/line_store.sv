@@ -1,5 +1,6 @@
 module line_store (
   input  logic         clk,
+  input  logic         clk_datapath,
   input  logic         reset,
   input  logic         scan_en,
 
@@ -308,22 +309,25 @@ module line_store (
   assign stage_above_enable = block_active & phase == 3'd3;
   assign block_output_enable = block_active & phase == 3'd4;
 
+  // The block stages run behind the data path gate, which is open while a
+  // block is in the line store (store_busy), so that their hold checks into
+  // the block former keep most of the clock tree as a common path.
   clock_gate u_stage_first_gate (
-    .clk         (clk),
+    .clk         (clk_datapath),
     .enable      (stage_first_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_stage_first)
   );
 
   clock_gate u_stage_above_gate (
-    .clk         (clk),
+    .clk         (clk_datapath),
     .enable      (stage_above_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_stage_above)
   );
 
   clock_gate u_block_output_gate (
-    .clk         (clk),
+    .clk         (clk_datapath),
     .enable      (block_output_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_block_output)

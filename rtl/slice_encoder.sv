@@ -246,6 +246,7 @@ module slice_encoder #(
 
   line_store u_line_store (
     .clk             (clk),
+    .clk_datapath    (clk_datapath),
     .reset           (core_reset),
     .scan_en         (scan_en),
     .unit_valid      (unit_valid),

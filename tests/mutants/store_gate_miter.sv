@@ -65,6 +65,7 @@ module store_gate_miter (
 
   line_store gold (
     .clk              (clk),
+    .clk_datapath     (clk),
     .reset            (reset),
     .scan_en          (scan_en),
     .unit_valid       (unit_valid),
@@ -94,6 +95,7 @@ module store_gate_miter (
 
   line_store_mutant mutant (
     .clk              (clk),
+    .clk_datapath     (clk),
     .reset            (reset),
     .scan_en          (scan_en),
     .unit_valid       (unit_valid),
