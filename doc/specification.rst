@@ -305,7 +305,7 @@ The core reset is also taken into the ``clk_reg`` domain, where it holds the AXI
 
 The divider is cleared only when ``rst_n`` and ``reg_rst_n`` are both low. A ``reset_sync`` on ``clk`` whose asynchronous input is that condition, followed by two plain flops, gives a one-cycle pulse on ``clk`` when the condition ends, and the pulse clears the divider, so ``clk_reg`` restarts in a known phase. While both resets are low the divider keeps toggling, so the register domain is clocked and reset throughout. The register domain's own reset synchronizer is held in reset until the pulse has passed. Either reset alone leaves ``clk_reg`` and ``reg_phase`` running.
 
-Clock gates (``clock_gate``, an integrated clock gate with its test enable on ``scan_en``) stop the data path from the last ``enc_last`` of a slice until the next slice's first pair, and the BIST controller when no test runs. Each macro's clock is gated by its access enable inside its wrapper.
+Clock gates (``clock_gate``, an integrated clock gate with its test enable on ``scan_en``) stop the data path from the last ``enc_last`` of a slice until the next slice's first pair, and the BIST controller when no test runs. Each macro's clock is gated by its access enable inside its wrapper. Since release 1.2, 19 more gates clock the register groups that load at most once per block or per slice only on the edges where they load (section Release 1.2).
 
 Test
 ----
@@ -383,3 +383,102 @@ The nets that change are the 15 old next-state nets, whose load moves from the f
 The decode stands about 15 um from the ``peak_fullness`` flops, where the placer put the register block beside the rate control for the read path of the same register. The new path has the full ``clk`` period less the later clock arrival at the register block (136 ps at SS, ``clk_reg`` at 381 ps against ``clk`` at 245 ps at the ``peak_fullness`` flops), and the AND2 adds 26 ps to the worst update path of ``peak_fullness``. Both leave over 300 ps of setup slack at SS and 51 ps of hold at FF on the new paths.
 
 Release 1.1 is checked as release 1.0 is. ``make signoff`` builds release 1.0, applies the patches to a copy of its sources, synthesizes the patched RTL with release 1.0's script (the netlist that the ECO netlist is proved equal to), runs the ECO and the flow's final report and GDS on its database, and runs the own checks on both layouts: the floorplan and chain rules, the clock report, the SLVT share, the chain shift with the chain order file of release 1.1, BIST through the TAP and the four-state reset check on the ECO netlist, and the equivalence of the ECO netlist with the patched RTL. The hand-off views of release 1.1 are built from the ECO's database with the read-backs of release 1.0. The LEF abstract and the chain order are those of release 1.0, and the GDS, netlist, SPEF and timing models are new.
+
+Release 1.2
+-----------
+
+Release 1.2 is the function of release 1.1 in a new full build that recovers power and area. The ports, the register map, the behaviour at every port and every limit stay as they are. Four changes make it: clock gates on the register groups that load rarely, a clock tree whose gated branches match the ungated leaves at SS and FF, hold repair that pads only the ends under the margin, and an outline derived again from the smaller netlist.
+
+Measured breakdown
+^^^^^^^^^^^^^^^^^^
+
+Run power-1 split the sign-off power and cell area of release 1.1 by class (``make power-breakdown``), and run register-census-1 measured how often every register group loads under the ``workload`` test (``make register-census``). Of the 54.3 mW, 31.0 mW is the eleven macros as the limits count them and 23.3 mW is logic and clock.
+
+.. table:: Logic and clock power of release 1.1 at the workload (run power-1)
+
+   ==================================  ======  =======  ==============
+   class                               mW      share    area um\ :sup:`2`
+   ==================================  ======  =======  ==============
+   register clock pins (estimate)      13.74   59.0%
+   combinational logic                 3.12    13.4%    3,825
+   clock tree buffers                  2.48    10.6%    99
+   registers, internal and data        1.49    6.4%     3,795
+   other repair cells                  1.31    5.6%     265
+   clock wires                         0.91    3.9%
+   hold buffers                        0.23    1.0%     310
+   clock gates                         0.01    0.1%     3
+   ==================================  ======  =======  ==============
+
+The clock pins of the 10,409 flops take most of it, 1.32 uW a flop on average, and the clock reaches 6,635 flops that hold their value through a load enable. Of these, 3,339 load at most once per block and 180 only at slice or configuration changes. The packer, the transform and the line store hold 80% of the gated candidates. Hold buffers cost little power but 310 um\ :sup:`2` of area, and the hold multiplexers of the rarely loaded groups are part of the combinational logic.
+
+Clock gates
+^^^^^^^^^^^
+
+A register group gets a gate when it holds through a load enable, loads at most once per block or per slice under the workload, has at least 8 flops under one enable and takes that enable from registers through a few cells, never from an input port or a macro output. Each gate is a ``clock_gate`` with its test enable on ``scan_en``, so it is open in shift, and the group's flops load on every edge that it passes, so synthesis drops their hold multiplexers. The 19 gates take 3,303 flops off the free clocks (run register-census-1 lists each with its enable, depth and load rate).
+
+.. table:: Clock gates of release 1.2
+
+   =====================  =====  =====  ========================================  ==========
+   unit                   gates  flops  groups                                    clock
+   =====================  =====  =====  ========================================  ==========
+   ``pixel_input``        1      50     pending configuration                     ``clk``
+   ``line_store``         1      12     row count and first-row flag              ``clk``
+   ``line_store``         3      1,283  block stages and block outputs            data path
+   ``rate_control``       5      132    slice-start state, table word, loop       ``clk``
+                                        history, chosen lane, decision
+   ``flatness``           1      24     flatness threshold                        data path
+   ``transform``          2      1,090  second-row sums, pixels and flags         data path
+   ``sizer``              1      39     lane sizes                                data path
+   ``packer``             5      673    slot pixels, early and final group codes  data path
+   =====================  =====  =====  ========================================  ==========
+
+A gate on the data path clock sits behind ``u_datapath_gate``, so its flops see an edge only when both enables are high. The line store's block stages were moved there after a trial layout: they load only while a block is in the line store, when ``store_busy`` holds the data path gate open, and on the same branch their hold checks into the block former keep most of the clock tree as a common path. Groups that are reset take the core reset into their enable, as ``u_datapath_gate`` does. ``peak_fullness`` keeps its enable, so the clear of ``PEAK_FULLNESS`` is unchanged. The register block's groups on ``clk_reg`` keep their enables, because that tree already reaches 381 ps against its limit of 420 ps.
+
+The enable of a gate is captured by the gate's latch while its clock is low and must arrive before the rising edge at the gate, which lies earlier in the tree than its flops by the gate and the branch behind it. Every enable is launched by registers of its own unit through at most six cells, and sign-off times it as a clock gating check in every mode at both corners. In capture the gates work as in functional use, with enables from the scanned state. In shift they are open, and the chains cross between gated and ungated branches of the one ``clk`` tree, whose hold checks the flow repairs; lockup latches stay where a chain changes between the ``clk`` and ``clk_reg`` trees.
+
+Clock tree and hold repair
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree builder balances a gated branch at one corner. After the tree is built the flow trims every RTL clock gate at SS and FF together: it may move the gate's clock pin to a nearby tree net of the same branch, put up to two delay buffers ahead of it and resize the buffers right behind it, and keeps a change only if the worse corner improves. Each gate is aimed at the mean arrival of the ungated registers of its branch, except the line store's block stages, which feed one another and the block former with no logic between. These are aimed 12 ps (the two stages fed by the macros) and 6 ps (the block outputs) later, because most of their hold checks lay 0 to 8 ps under the margin at equal means, and the macro outputs that load the first stages launch about 40 ps early. Buffers that a moved gate leaves without a load are removed, and the final stage fails on any cell that drives nothing. Insertion must stay within 350 ps (``clk``) and 420 ps (``clk_reg``), and skew within 80 ps, at SS, TT and FF.
+
+The global-route stage pads hold only at the ends under the flow's 8 ps margin, where release 1.1's repair went on padding ends that already met it (run hold-2). The ECO stage then times each mode on extracted wires and pads the few ends that extraction takes below 8 ps, again only those. The BIST result exceptions are taken back before the scan swap destroys their flops and applied again right after it, so no stage runs without them.
+
+Outline
+^^^^^^^
+
+The outline is derived from the synthesized netlist as release 1.0's was (floorplan document, section Outline), at 53% utilization of the core with the macros and 1.2:1, and frozen with the netlist. ``scripts/derive_outline`` gives release 1.0's outline exactly from its instance area.
+
+.. table:: Outline of release 1.2
+
+   ==========================================  ===================  ===================
+   item                                        release 1.1          release 1.2
+   ==========================================  ===================  ===================
+   standard cells of the synthesized netlist   6,978 um\ :sup:`2`   6,598 um\ :sup:`2`
+   macros                                      7,110 um\ :sup:`2`   7,110 um\ :sup:`2`
+   core at 53% utilization                     178.686 x 148.770    176.148 x 146.880
+   die                                         183.006 x 153.090    180.468 x 151.200
+   die area                                    28,016 um\ :sup:`2`  27,287 um\ :sup:`2`
+   ==========================================  ===================  ===================
+
+The core is 1.89 um lower and 2.54 um narrower. The band between the two rows of line store macros shrinks from 64.8 um to 62.9 um and still holds the pixel input and the ``pix_`` pins. Pins keep their edges and order, the bumps their 48 um pitch from the core's corner (the same 12 bump positions), signals M2 to M7 and power M8 and M9. The integration notes give what changes for the chip.
+
+Targets
+^^^^^^^
+
+.. table:: Targets of release 1.2
+
+   =======================  ==============  ==========  ===============================================
+   figure                   release 1.1     target      derivation
+   =======================  ==============  ==========  ===============================================
+   ``power_mw``             54.3            50.0        a trial layout of the gated RTL read 48.9 mW;
+                                                        1.1 mW is left for the final build, 19% less
+                                                        logic and clock power than release 1.1
+   ``cell_area_um2``        8,300           7,900       trial layouts read 7,754 to 7,829 um\ :sup:`2`
+                                                        with 2,400 to 3,300 hold buffers
+   hold buffers             3,558           1,800       half of release 1.1's; the hold census fails
+                                                        above it
+   ``die_area_um2``         28,016          27,287      the frozen outline above
+   ``setup_slack_ns``       0.0467          0.025       half of release 1.1's margin may be spent
+   =======================  ==============  ==========  ===============================================
+
+Every limit of the requirements holds as for release 1.0. The configuration carries the four sign-off figures as goals, and the hold census (``make hold-census``, part of ``make signoff``) fails above 1,800 hold buffers.

@@ -157,6 +157,23 @@ macro_mw.fakeram7_64x28 = 0.555
 committed = "signoff/power_sources.toml"
 built = "build/slice_encoder/floorplan/power_sources.toml"
 
+# targets of release 1.2, derived in the specification's section Release 1.2
+[[goal]]
+figure = "power_mw"
+max = 50.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7900
+
+[[goal]]
+figure = "die_area_um2"
+max = 27287
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
 # planted faults: each damages one input of one of the project's own checks, in
 # a copy of the project and its build, and that check must fail on it; the
 # patches and tests/faults/damage.py say what each one breaks
