@@ -384,6 +384,12 @@ proc set_gate_delay { block gate count } {
 proc balance_rtl_gates { block estimate } {
   set db [ord::get_db]
   set ::gate_delay_index 0
+  set gate_names [lmap gate [rtl_clock_gates $block] { $gate getName }]
+  foreach { pattern aim } $::env(CLOCK_GATE_AIMS) {
+    if { [lsearch -glob $gate_names $pattern] < 0 } {
+      utl::error FLW 949 "clock gate aim $pattern matches no RTL clock gate"
+    }
+  }
   foreach { root gates } [gates_by_root $block [rtl_clock_gates $block]] {
     set reference [ungated_sinks $block $root]
     if { [llength $reference] == 0 } {

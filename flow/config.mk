@@ -63,6 +63,7 @@ export BUMPS_TOML = $(STAGE_DIR)/floorplan/power_sources.toml
 
 # pins
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_ORDER_FILE = $(FLOW_DIR)/pin_order.txt
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
@@ -99,6 +100,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CLOCK_DIVIDER_INSTANCE = u_clock_reset.divider_q$$_DFF_P_
 export MACRO_CLOCK_GATES = *.u_clock_gate.u_icg
 export CLOCK_GATE_MASTERS = ICG*
+export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_DELAY_MAX_STAGES = 16
 export CLOCK_TEST_MODE_LAG = 20
@@ -108,8 +110,10 @@ export CLOCK_GATE_DELAY_MAX_STAGES = 2
 # the block former, and most of those hold checks sat 0 to 8 ps under the
 # margin with the branches at the same mean. The stages are therefore aimed
 # later in steps along the pipeline; the SRAM outputs that load the first
-# stages launch about 40 ps early and have slack to spare.
-export CLOCK_GATE_AIMS = u_line_store.u_stage_first_gate.u_icg 12 u_line_store.u_stage_above_gate.u_icg 12 \
+# stages launch about 40 ps early and have slack to spare. The trim lands
+# these branches 6 to 8 ps short of the aim at FF, so the first stages are
+# aimed at 18 ps to sit about 10 ps late there.
+export CLOCK_GATE_AIMS = u_line_store.u_stage_first_gate.u_icg 18 u_line_store.u_stage_above_gate.u_icg 18 \
   u_line_store.u_block_output_gate.u_icg 6
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 # macro clocks aim this many ps ahead of the mean register, counting 0.6 ps

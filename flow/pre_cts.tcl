@@ -28,6 +28,23 @@ foreach inst $root_cells {
   $inst setLocation $root_x $root_y
   set root_x [expr { $root_x + [[$inst getMaster] getWidth] }]
 }
+
+# RTL clock gates take a faster cell than the one that the RTL names: a flop
+# behind a data path group's gate sits two gates deep, and the tree builder
+# holds every other leaf back to that depth
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+if { $gate_master eq "NULL" } {
+  utl::error FLW 948 "clock gate cell $::env(CLOCK_GATE_CELL) not found"
+}
+set swapped_gates 0
+foreach inst [$block getInsts] {
+  if { [string match $::env(CLOCK_GATE_MASTERS) [[$inst getMaster] getName]]
+       && ![string match $::env(MACRO_CLOCK_GATES) [$inst getName]] } {
+    $inst swapMaster $gate_master
+    incr swapped_gates
+  }
+}
+puts "clock tree: $swapped_gates RTL clock gates on $::env(CLOCK_GATE_CELL)"
 detailed_placement
 
 # the divider clock and the mux's test input are taken off the net while the

@@ -61,3 +61,75 @@ $(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
 	  grep -h "summary: engine\|failed assertion\|DONE" sby.log; \
 	  echo "$*: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  test $$status -eq 0 && grep -q "DONE (PASS, rc=0)" sby.log
+
+# The data path gate (mutant 20) is at the top, so the whole top is read twice:
+# the RTL with its data path and the units that drive it, and the mutant with
+# only its data path, whose inputs are tied to the RTL's in the miter.
+DATAPATH_GATE_PATCH ?= tests/mutants/datapath_gate.patch
+DATAPATH_GATE_RTL ?= $(or $(RTL),rtl/slice_encoder_pkg.sv $(filter-out rtl/slice_encoder_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+DATAPATH_GATE_SOURCES = $(DATAPATH_GATE_RTL) tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x2_ASAP7_75t_R.sv \
+  tb/models/BUFx2_ASAP7_75t_R.sv tests/rules/macro_stubs.sv tests/mutants/datapath_gate_miter.sv
+
+# the block former, flatness, transform and sizer, then the packer up to its
+# chunk stage, then its word assembly, each taking from the one before what
+# that one shows
+datapath_gate_front_OPTIONS := mode prove|depth 1|timeout 900
+datapath_gate_front_ENGINE := smtbmc yices
+datapath_gate_front_DEFINES := -D FRONT
+datapath_gate_front_CUTS := w:gold.packer_busy w:mutant.packer_busy
+
+datapath_gate_core_OPTIONS := mode prove|depth 1|timeout 900
+datapath_gate_core_ENGINE := smtbmc yices
+datapath_gate_core_DEFINES := -D PACKER -D CORE
+datapath_gate_core_CUTS := w:mutant.coef_valid w:mutant.coef_data w:mutant.coef_pixels w:mutant.packer_busy \
+  w:gold.coef_data w:gold.coef_pixels w:gold.flat_flag w:gold.sizes w:gold.sizes_raw
+
+datapath_gate_words_OPTIONS := mode prove|depth 1|timeout 900
+datapath_gate_words_ENGINE := smtbmc yices
+datapath_gate_words_DEFINES := -D PACKER -D WORDS
+datapath_gate_words_CUTS := $(datapath_gate_core_CUTS) w:mutant.u_packer.chunk_valid w:mutant.u_packer.chunk \
+  w:mutant.u_packer.chunk_length w:mutant.u_packer.chunk_flush \
+  w:gold.u_packer.chunk w:gold.u_packer.chunk_length w:gold.u_packer.chunk_flush
+
+# the variant of the rule proofs in which stage_valid and flat_valid of
+# flatness lose their reset: a strobe held over from before the reset stays in
+# the RTL while its gate is closed, and the mutant clears it, so this must fail
+datapath_gate_unreset_OPTIONS := mode bmc|depth 6|timeout 900
+datapath_gate_unreset_ENGINE := abc bmc3
+datapath_gate_unreset_DEFINES := -D FRONT -D OUTPUTS_ONLY
+datapath_gate_unreset_CUTS := $(datapath_gate_front_CUTS)
+datapath_gate_unreset_VARIANT := tests/rules/flatness_reset.patch
+
+DATAPATH_GATE_JOBS := datapath_gate_front datapath_gate_core datapath_gate_words datapath_gate_unreset
+
+.PHONY: $(addprefix mutant-proof-,$(DATAPATH_GATE_JOBS))
+mutant-proofs: $(addprefix mutant-proof-,$(DATAPATH_GATE_JOBS))
+
+$(addprefix mutant-proof-,$(DATAPATH_GATE_JOBS)): mutant-proof-%:
+	rm -rf $(MUTANT_DIR)/$*
+	@mkdir -p $(MUTANT_DIR)/$*/mutant/rtl
+	@cp --parents $(DATAPATH_GATE_SOURCES) $(MUTANT_DIR)/$*/
+	@if [ -n "$($*_VARIANT)" ]; then \
+	  patch -s -d $(MUTANT_DIR)/$* -p1 < "$($*_VARIANT)" || exit 1; \
+	  ! diff -rq rtl $(MUTANT_DIR)/$*/rtl > /dev/null || { echo "$($*_VARIANT) changes nothing"; exit 1; }; \
+	fi
+	cp $(MUTANT_DIR)/$*/rtl/slice_encoder.sv $(MUTANT_DIR)/$*/mutant/rtl/
+	patch -s -d $(MUTANT_DIR)/$*/mutant -p1 < $(DATAPATH_GATE_PATCH)
+	@! cmp -s $(MUTANT_DIR)/$*/rtl/slice_encoder.sv $(MUTANT_DIR)/$*/mutant/rtl/slice_encoder.sv \
+	  || { echo "$(DATAPATH_GATE_PATCH) changes nothing"; exit 1; }
+	sed 's/^module slice_encoder\b/module slice_encoder_mutant/' $(MUTANT_DIR)/$*/mutant/rtl/slice_encoder.sv \
+	  > $(MUTANT_DIR)/$*/slice_encoder_mutant.sv
+	@grep -q '^module slice_encoder_mutant\b' $(MUTANT_DIR)/$*/slice_encoder_mutant.sv || { echo "no module slice_encoder"; exit 1; }
+	@sed -e 's/@OPTIONS@/$($*_OPTIONS)/' -e 's/@ENGINE@/$($*_ENGINE)/' -e 's/@DEFINES@/$($*_DEFINES)/' -e 's/@CUTS@/$($*_CUTS)/' \
+	  -e 's|@SOURCES@|$(addprefix $(abspath $(MUTANT_DIR)/$*)/,$(DATAPATH_GATE_SOURCES) slice_encoder_mutant.sv)|' \
+	  tests/mutants/datapath_gate.sby | tr '|' '\n' > $(MUTANT_DIR)/$*/datapath_gate.sby
+	@cd $(MUTANT_DIR)/$* && start=$$(date +%s); \
+	  timeout $(MUTANT_WALL_S) $(SBY) -f datapath_gate.sby > sby.log 2>&1; status=$$?; \
+	  grep -h "summary: engine\|failed assertion\|Assert failed\|DONE" sby.log; \
+	  echo "$*: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  if [ -n "$($*_VARIANT)" ]; then \
+	    grep -q "DONE (FAIL, rc=2)" sby.log && grep -q "Assert failed in datapath_gate_miter" sby.log \
+	      || { echo "$*: the variant was not refuted"; exit 1; }; \
+	  else \
+	    test $$status -eq 0 && grep -q "DONE (PASS, rc=0)" sby.log || { echo "$*: not proved"; exit 1; }; \
+	  fi
