@@ -101,7 +101,7 @@ gpl: $(PLACE_DIR)/global.odb
 place: $(PLACE_DIR)/placed.odb
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/inputs.sha256 FORCE
-	$(call stamp,$(FLOORPLAN_DIR)/inputs.sha256 flow/pins.tcl flow/scan_stitch.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(FLOORPLAN_DIR)/inputs.sha256 flow/pins.tcl flow/pin_order.txt flow/scan_stitch.tcl,$(TOOL_VERSIONS))
 
 $(PLACE_DIR)/global.odb: $(PLACE_DIR)/inputs.sha256 $(FLOORPLAN_DIR)/floorplan.odb
 	$(call timed,$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,global placement,$(PLACE_DIR))
@@ -220,7 +220,8 @@ FLOORPLAN_CHECK_DEF ?= $(PLACE_DIR)/placed.def
 check-floorplan: $(PLACE_DIR)/placed.odb
 	$(PYTHON) scripts/check_floorplan --def $(FLOORPLAN_CHECK_DEF) \
 	  --outline $(FLOORPLAN_DIR)/outline.json --config flow/config.mk \
-	  $(foreach lef,$(filter %/fakeram_256x64.lef %/fakeram7_64x28.lef,$(LEFS)),--lef $(lef)) $(CHAIN_CHECK)
+	  $(foreach lef,$(filter %/fakeram_256x64.lef %/fakeram7_64x28.lef,$(LEFS)),--lef $(lef)) $(CHAIN_CHECK) \
+	  --pin-order flow/pin_order.txt
 
 # insertion and skew of each clock at each corner, on the latest layout
 corner_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -293,3 +294,6 @@ include tests/peak_clear/peak_clear.mk
 
 # proofs of the rules that the mutant proofs assume on their inputs
 include tests/rules/rules.mk
+
+# power and standard-cell area by class and by unit
+include scripts/power_breakdown.mk

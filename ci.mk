@@ -35,7 +35,7 @@ ci-floorplan: gpl-check
 	$(PYTHON) scripts/check_floorplan --def $(GPL_CHECK_DIR)/global.def \
 	  --outline $(FLOORPLAN_DIR)/outline.json --config flow/config.mk \
 	  $(foreach lef,$(filter %/fakeram_256x64.lef %/fakeram7_64x28.lef,$(LEFS)),--lef $(lef)) \
-	  --chains $(PLACE_DIR)/scan_chains.txt
+	  --chains $(PLACE_DIR)/scan_chains.txt --pin-order flow/pin_order.txt
 
 ci-docs:
 	$(PYTHON) scripts/check_docs doc/*.rst tb/README.rst model/README.rst tests/netlist/README.rst tests/faults/README.rst \

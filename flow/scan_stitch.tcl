@@ -238,9 +238,16 @@ foreach order $orders {
   lassign [centre $first] first_x first_y
   lassign [centre $last] last_x last_y
 
-  # pins on free tracks, scan_in under the head and scan_out under the tail
+  # the pins stay where the pin order put them; a pin without a place goes on
+  # a free track, scan_in under the head and scan_out under the tail
   set ports {}
   foreach { port x } [list scan_in\[$chain_index\] $first_x scan_out\[$chain_index\] $last_x] {
+    set placed [lindex [[$block findBTerm $port] getBPins] 0]
+    if { $placed ne "" && [lsearch -exact {PLACED LOCKED FIRM COVER} [$placed getPlacementStatus]] >= 0 } {
+      set box [$placed getBBox]
+      dict set ports $port [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      continue
+    }
     set track [free_track $x $tracks $taken $pitch]
     lappend taken $track
     place_pin -pin_name $port -layer $::env(IO_PLACER_V) \
