@@ -150,3 +150,63 @@ The change of release 1.1, a write that clears ``PEAK_FULLNESS``, was reviewed a
      - The bench's model of the register and the model check ``peak_register``, which also fails on a clear one edge late and on a rule without the free class.
 
 The review also noted that the ECO's router may use M7, which the frozen table holds unchanged. Capping the router at M6 made it route again every net with a wire on M7 (1,644 nets), so the cap stays at M7 and the frozen check on M7 shows that no wire there changed.
+
+Release 1.2
+-----------
+
+The plan of release 1.2 (specification, section Release 1.2) was given to one fresh reviewer with the requirements and the specification. The review read the plan, the register census, the gated RTL, the tree trim and the constraints, and ran the floorplan check's outline rule on the plan's figures. It ran no build or timing, so its picoseconds are estimates scaled from run hold-2. It found the cases below. It found the enables, resets, the two levels of gates, shift and capture, BIST, the clear of ``PEAK_FULLNESS``, the macro fit, the bumps and the drop sound.
+
+.. list-table:: Review cases of release 1.2
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - The floorplan check held the new die but release 1.1's core, so the outline rule failed on the new settings (utilization 51.57% on the old core) in CI and in ``make signoff``.
+     - The check holds the core of release 1.2 (2.160 to 178.308 x 2.160 to 149.040 um).
+     - ``make check-floorplan`` and the CI floorplan step, 52.98%; the planted fault ``outline_moved`` still fails it.
+   * - G2
+     - high
+     - The bar of 1,800 hold buffers had no layout behind it. Gating put launch and capture registers on different gate branches, with less common clock path and the derate on the rest, and trial layouts of the gated RTL needed 2,100 to 3,300 hold buffers.
+     - The line store's block stages run behind the data path gate, every RTL gate is placed on the LVT ``ICGx2``, and the block stages are aimed late along their pipeline (specification, section Clock tree and hold repair).
+     - ``make hold-census`` in ``make signoff``, which fails above 1,800. Trials and their counts in run recovery-1.
+   * - G3
+     - medium
+     - The late aim of the block outputs worsens hold from ``hold_data`` on an ungated ``clk`` leaf into ``ls_second_unit``, which the plan did not count.
+     - Kept: the stages' other checks gain more than these lose, and the global-route stage and the ECO stage pad the ends that miss.
+     - Hold census of the release layout: 25 ``ls_second_unit`` ends under the margin at FF before padding in the trial with the final aims.
+   * - G4
+     - medium
+     - The aims are smaller than the error of placement estimates, nothing compares the routed offsets with them, and an aim that matches no gate was taken as 0 without a message.
+     - The tree stage stops on an aim that matches no gate. ``make clock-gates`` reports each gate's offset on the routed layout at SS, TT and FF.
+     - The release run's clock-gate report; a tolerance check of offset against aim is not written (open).
+   * - G5
+     - medium
+     - Insertion and skew with two levels of gates were not shown, and the trim neither bounds nor sees them. A trial confirmed it: ``clk`` reached 360 ps at SS and ``clk_reg`` 420.5 ps, over their limits of 350 and 420 ps.
+     - Every RTL gate is placed on the LVT ``ICGx2`` before the tree is built, which took ``clk`` back to 278 to 318 ps and ``clk_reg`` to 377 ps at SS.
+     - ``make clock-report`` at SS, TT and FF in ``make signoff``, and the sign-off's clock checks.
+   * - G6
+     - medium
+     - The census and its synthesis figures predate the move of the block stages, and the claim that ``store_busy`` holds the data path gate open while they load is proved nowhere. Mutant 20 (the data path gate's test enable inverted) survives, and no test shows that a gate closes.
+     - The bench and the unit proofs were run again on the moved stages. Mutant 20 is proved for the block former, flatness, transform and sizer at the inputs of the units that read them, and its packer half is not decided (mutant proofs, section Data path gate).
+     - ``make mutant-proofs`` (front half and its failing variant) and ``make datapath-gate-packer``, which fails (open). The cross-unit ``store_busy`` rule is not proved on its own (open).
+   * - G7
+     - low
+     - The plan said every enable comes from registers of its own unit, which is false for the packer's, the history gate's, the threshold gate's and the reset groups' gates, and gave 6,635 held flops where the census counts 6,130.
+     - The specification names the enables from other units, counts depth on the synthesized netlist without layout buffers, and gives both figures.
+     - The specification, section Clock gates.
+   * - G8
+     - low
+     - The pin order was not enforced (the pin script constrained regions only), and the integration notes still gave release 1.1's die.
+     - The pins are placed in release 1.1's order from ``flow/pin_order.txt``, the scan stitch keeps the scan pins where that file puts them, and the floorplan check fails on a pin out of order. The integration notes give release 1.2's outline.
+     - ``make check-floorplan``, seen to fail on a trial layout in which the scan stitch had moved five south pins out of order.
+   * - G9
+     - low
+     - The 25 ps setup goal had no measured basis, and synthesis estimated 18 ps on the requantization path into the packer's early codes.
+     - Measured on the layouts: the ECO stage read 38.7 ps at SS in every functional mode on the final trial.
+     - The goal ``setup_slack_ns`` in the sign-off configuration.

@@ -409,7 +409,7 @@ Run power-1 split the sign-off power and cell area of release 1.1 by class (``ma
    clock gates                         0.01    0.1%     3
    ==================================  ======  =======  ==============
 
-The clock pins of the 10,409 flops take most of it, 1.32 uW a flop on average, and the clock reaches 6,635 flops that hold their value through a load enable. Of these, 3,339 load at most once per block and 180 only at slice or configuration changes. The packer, the transform and the line store hold 80% of the gated candidates. Hold buffers cost little power but 310 um\ :sup:`2` of area, and the hold multiplexers of the rarely loaded groups are part of the combinational logic.
+The clock pins of the 10,409 flops take most of it, 1.32 uW a flop on average, and the clock reaches 6,130 flops that hold their value through a load enable (6,635 hold multiplexers in the synthesized netlist). Of these, 3,339 load at most once per block and 180 only at slice or configuration changes. The packer, the transform and the line store hold 80% of the gated candidates. Hold buffers cost little power but 310 um\ :sup:`2` of area, and the hold multiplexers of the rarely loaded groups are part of the combinational logic.
 
 Clock gates
 ^^^^^^^^^^^
@@ -434,12 +434,12 @@ A register group gets a gate when it holds through a load enable, loads at most 
 
 A gate on the data path clock sits behind ``u_datapath_gate``, so its flops see an edge only when both enables are high. The line store's block stages were moved there after a trial layout: they load only while a block is in the line store, when ``store_busy`` holds the data path gate open, and on the same branch their hold checks into the block former keep most of the clock tree as a common path. Groups that are reset take the core reset into their enable, as ``u_datapath_gate`` does. ``peak_fullness`` keeps its enable, so the clear of ``PEAK_FULLNESS`` is unchanged. The register block's groups on ``clk_reg`` keep their enables, because that tree already reaches 381 ps against its limit of 420 ps.
 
-The enable of a gate is captured by the gate's latch while its clock is low and must arrive before the rising edge at the gate, which lies earlier in the tree than its flops by the gate and the branch behind it. Every enable is launched by registers of its own unit through at most six cells, and sign-off times it as a clock gating check in every mode at both corners. In capture the gates work as in functional use, with enables from the scanned state. In shift they are open, and the chains cross between gated and ungated branches of the one ``clk`` tree, whose hold checks the flow repairs; lockup latches stay where a chain changes between the ``clk`` and ``clk_reg`` trees.
+The enable of a gate is captured by the gate's latch while its clock is low and must arrive before the rising edge at the gate, which lies earlier in the tree than its flops by the gate and the branch behind it. Every enable is launched by registers through at most six cells of the synthesized netlist, not counting the buffers that layout adds. Most come from the gate's own unit. The packer's gates also take ``coef_valid`` from the transform and ``dec_valid`` from the rate control, the history gate takes the sizer's strobe, the threshold gate the block former's, and the two gates of reset groups take the core reset. Sign-off times every enable as a clock gating check in every mode at both corners. In capture the gates work as in functional use, with enables from the scanned state. In shift they are open, and the chains cross between gated and ungated branches of the one ``clk`` tree, whose hold checks the flow repairs; lockup latches stay where a chain changes between the ``clk`` and ``clk_reg`` trees.
 
 Clock tree and hold repair
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The tree builder balances a gated branch at one corner. After the tree is built the flow trims every RTL clock gate at SS and FF together: it may move the gate's clock pin to a nearby tree net of the same branch, put up to two delay buffers ahead of it and resize the buffers right behind it, and keeps a change only if the worse corner improves. Each gate is aimed at the mean arrival of the ungated registers of its branch, except the line store's block stages, which feed one another and the block former with no logic between. These are aimed 12 ps (the two stages fed by the macros) and 6 ps (the block outputs) later, because most of their hold checks lay 0 to 8 ps under the margin at equal means, and the macro outputs that load the first stages launch about 40 ps early. Buffers that a moved gate leaves without a load are removed, and the final stage fails on any cell that drives nothing. Insertion must stay within 350 ps (``clk``) and 420 ps (``clk_reg``), and skew within 80 ps, at SS, TT and FF.
+The RTL names the kit's RVT ``ICGx1`` for every gate. A flop behind a data path group's gate sits two gates deep, and the tree builder holds every other leaf back to that depth, so a trial layout had ``clk`` at 335 to 360 ps at SS against the limit of 350 ps. The flow therefore places every RTL gate on the LVT ``ICGx2`` before the tree is built, which took ``clk`` back to 279 to 311 ps. The tree builder balances a gated branch at one corner. After the tree is built the flow trims every RTL clock gate at SS and FF together: it may move the gate's clock pin to a nearby tree net of the same branch, put up to two delay buffers ahead of it and resize the buffers right behind it, and keeps a change only if the worse corner improves. Each gate is aimed at the mean arrival of the ungated registers of its branch, except the line store's block stages, which feed one another and the block former with no logic between. These are aimed 18 ps (the two stages fed by the macros) and 6 ps (the block outputs) later, because most of their hold checks lay 0 to 8 ps under the margin at equal means, and the macro outputs that load the first stages launch about 40 ps early. The trim lands these branches 6 to 8 ps short of their aim at FF. An aim that matches no gate stops the flow. Buffers that a moved gate leaves without a load are removed, and the final stage fails on any cell that drives nothing. Insertion must stay within 350 ps (``clk``) and 420 ps (``clk_reg``), and skew within 80 ps, at SS, TT and FF.
 
 The global-route stage pads hold only at the ends under the flow's 8 ps margin, where release 1.1's repair went on padding ends that already met it (run hold-2). The ECO stage then times each mode on extracted wires and pads the few ends that extraction takes below 8 ps, again only those. The BIST result exceptions are taken back before the scan swap destroys their flops and applied again right after it, so no stage runs without them.
 
@@ -460,7 +460,7 @@ The outline is derived from the synthesized netlist as release 1.0's was (floorp
    die area                                    28,016 um\ :sup:`2`  27,287 um\ :sup:`2`
    ==========================================  ===================  ===================
 
-The core is 1.89 um lower and 2.54 um narrower. The band between the two rows of line store macros shrinks from 64.8 um to 62.9 um and still holds the pixel input and the ``pix_`` pins. Pins keep their edges and order, the bumps their 48 um pitch from the core's corner (the same 12 bump positions), signals M2 to M7 and power M8 and M9. The integration notes give what changes for the chip.
+The core is 1.89 um lower and 2.54 um narrower. The band between the two rows of line store macros shrinks from 64.8 um to 62.9 um and still holds the pixel input and the ``pix_`` pins. Every pin keeps its edge, its order and its place along the edge of release 1.1 (``flow/pin_order.txt``, written by ``scripts/pin_order`` from release 1.1's DEF), scaled to the new edge or, on the west and east edges, to the band, and the floorplan check fails on a pin out of that order. The bumps keep their 48 um pitch from the core's corner (the same 12 bump positions), signals M2 to M7 and power M8 and M9. The integration notes give what changes for the chip.
 
 Targets
 ^^^^^^^
@@ -473,8 +473,8 @@ Targets
    ``power_mw``             54.3            50.0        a trial layout of the gated RTL read 48.9 mW;
                                                         1.1 mW is left for the final build, 19% less
                                                         logic and clock power than release 1.1
-   ``cell_area_um2``        8,300           7,900       trial layouts read 7,754 to 7,829 um\ :sup:`2`
-                                                        with 2,400 to 3,300 hold buffers
+   ``cell_area_um2``        8,300           7,900       trial layouts read 7,700 to 7,829 um\ :sup:`2`
+                                                        with 1,866 to 3,322 hold buffers
    hold buffers             3,558           1,800       half of release 1.1's; the hold census fails
                                                         above it
    ``die_area_um2``         28,016          27,287      the frozen outline above
