@@ -27,6 +27,8 @@ The outline was frozen with the netlist. The core was sized for 53% utilization 
 
 The die adds the margin between core and die on each side. Taps, the scan swap, the clock tree and timing repair raise the utilization of the finished layout to 58.4% (run signoff-7).
 
+Release 1.2 derived its outline again in the same way from its gated netlist (6,598 um\ :sup:`2` of standard cells and the same macros), which gives a core of 176.148 x 146.880 um and a die of 180.468 x 151.200 um (27,287 um\ :sup:`2`), frozen as before. ``scripts/derive_outline`` computes the outline from the instance area that the floorplan stage writes and gives release 1.0's outline exactly from its own. The specification's section Release 1.2 gives the derivation.
+
 Macro placement
 ---------------
 
@@ -67,6 +69,8 @@ Pins
    ``reg_irq``
    ``scan_``, ``tap_``                                             south
    ==============================================================  ============================================
+
+Since release 1.2 every pin keeps the edge, the order and the place along the edge of release 1.1 (``flow/pin_order.txt``), scaled to the die and, on the west and east edges, to the band between the macro rows. The scan stitch keeps the scan pins there, and the floorplan check fails on a pin out of that order.
 
 The ``pix_`` pins are on M4. No pin uses a layer above M7.
 

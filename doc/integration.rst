@@ -7,6 +7,30 @@ Every figure of the delivered layout below comes from run signoff-7 and from the
 
 Release 1.1 is release 1.0 with one register change: a write clears ``PEAK_FULLNESS`` (interface document, section Clearing PEAK_FULLNESS). It was made as an ECO on the routed database of release 1.0, which added 21 cells and routed 51 nets again, and moved no cell, pin or clock tree cell and no wire on M7 to M9. Its LEF abstract and its chain order file are those of release 1.0, byte for byte, and the clock insertion, skew, port budgets, drop and test procedures below hold for it unchanged (run peak-clear-1). Its GDS, netlist, SPEF, timing models and constraints are its own, built by ``make signoff`` from the ECO's database into ``build/peak_clear/handoff`` and read back as those of release 1.0.
 
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function, ports, register map, modes and test procedures in a new layout that draws less power. For the chip it changes the outline, the pin positions, the LEF abstract and every other view, and it brings a new chain order file. The sections after this one give the figures of releases 1.0 and 1.1, and the table below those of release 1.2 where they differ.
+
+.. table:: What changes for the chip in release 1.2
+
+   ==========================  ==========================================  ==========================================
+   item                        release 1.1                                 release 1.2
+   ==========================  ==========================================  ==========================================
+   die                         183.006 x 153.090 um (28,016 um\ :sup:`2`)   180.468 x 151.200 um (27,287 um\ :sup:`2`)
+   core                        2.160 to 180.846 x 2.160 to 150.930 um      2.160 to 178.308 x 2.160 to 149.040 um
+   pins                        placed by the pin placer                    same edges and order; place along the edge
+                                                                           scaled to the new die, and on the west and
+                                                                           east edges to the band of 45.16 to 106.04 um
+   ``clk`` pin                 centre of the north edge                    centre of the north edge (90.252 um)
+   bumps                       12 on a 48 um pitch from the core's corner  the same 12 positions
+   ``clk`` insertion at SS     277 to 302 ps, skew 24.8 ps                 288 to 329 ps, skew 41.2 ps
+   ``clk`` insertion at FF     156 to 179 ps                               166 to 193 ps
+   register clock at SS        375 to 381 ps                               374 to 379 ps
+   ==========================  ==========================================  ==========================================
+
+The chip's placement of the block, its pin connections and its bump landing must be taken from the LEF abstract of release 1.2. Clock insertion is that of the routed layout of release 1.2 (run recovery-1, trial 7, the release layout); its power and drop are in the run record of its sign-off.
+
 Placement and pins
 ------------------
 

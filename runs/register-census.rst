@@ -200,3 +200,5 @@ Coverage stays at 99.7% of lines and branches, as in release 1.1, and misses two
 ``make mutant-proofs peak-clear-proof`` passes. The proofs that read ``rate_control`` and ``line_store`` now give the units' own clock gates the gate's cycle model and map each gated flop to a flop that loads while its gate passes. The line store and rate control proofs hold ``scan_en`` low, because a gate passes every edge while it is high (Mutant proofs, section Assumptions). With ``scan_en`` free the line store proof fails in its induction step and the proof of mutant 102 at step 8.
 
 Power was not measured, since the census counts loads and no power run was made. The insertion delay and skew of the new gates were not checked, and only a layout shows them against the specification's limits of 350 ps (``clk``) and 420 ps (``clk_reg``). The enable timing of each gate rests on the synthesis estimate alone. No netlist of the new RTL was checked for equivalence or simulated at gate level, and the census covers the ``workload`` run only.
+
+After this run the three gates of the line store's block stages (1,283 flops) were clocked from the data path clock instead of ``clk``, so 194 flops remain at level 1 and 3,109 sit at level 2, and the flow places every RTL gate on the LVT ``ICGx2`` (run recovery-1). The loads, enables and flop counts above are unchanged by that move, and the bench and the unit proofs were run again on the moved stages, coverage and mutants in the sign-off runs of release 1.2. The census itself was not run again.
