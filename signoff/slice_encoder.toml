@@ -194,8 +194,10 @@ needs = ["build/slice_encoder/route/final.def", "build/slice_encoder/cts/scan_ch
 [[fault]]
 name = "clock_tree_weak"
 build = "python3 tests/faults/damage.py clock-buffers build/slice_encoder/route/final.def"
-command = "make --no-print-directory clock-report -o build/slice_encoder/route/final.def CLOCK_REPORT_ROUTED=0"
-says = "limits 350/80 FAIL"
+# placement estimates read release 1.2's routed tree up to 36 ps later than
+# extraction (365 against 329 ps at SS), so this fault judges against 380 ps
+command = "make --no-print-directory clock-report -o build/slice_encoder/route/final.def CLOCK_REPORT_ROUTED=0 CLOCK_REPORT_LIMITS='clk:380:80 clk_reg:420:80'"
+says = "limits 380/80 FAIL"
 needs = ["build/slice_encoder/route/final.def"]
 
 [[fault]]
