@@ -30,11 +30,12 @@ MODEL_PESSIMISM ?= 20
 
 HANDOFF_STA = $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
-# OpenSTA counts the macros toward a clock's mean arrival, so the project's SDC
-# may pick another register near the mean there than openroad did for the
-# delivered one. Their slacks then differ by the gap between the two registers
-# (ps, 0.11 at most on release 1.0).
-HANDOFF_PIN_TOLERANCE ?= 0.5
+# The project's SDC is timed in openroad, as at sign-off, where the macros do not
+# count toward a clock's mean arrival; in sta they do, and its pick lay up to
+# 1.0 ps of slack off sign-off's (capture at TT, run signoff-12). The delivered
+# SDC is timed in sta, as a chip's timer reads it. The same pins give the same
+# slacks, so only one unit of the report's last digit is allowed (ps).
+HANDOFF_PIN_TOLERANCE ?= 0.015
 
 # the GDS read-back needs KLayout's Python module
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -137,11 +138,15 @@ handoff: $(CELL_MODELS)
 
 # The reference pins are picked in openroad, where the macros do not count toward
 # a clock's mean arrival. Each corner gets its own pin, as at sign-off, because
-# the register nearest the mean at SS lies up to 3.6 ps off the mean at FF.
+# the register nearest the mean at SS lies up to 3.6 ps off the mean at FF. The
+# libraries are the copies with the clock gate arc mended, as at sign-off: with
+# the stock ones, the registers behind the gates held open in shift have no
+# clock arrival, the mean is taken over the ungated registers only, and a pin
+# 2.1 ps off sign-off's was picked at FF (run signoff-12).
 	@for mode in $(HANDOFF_MODES); do \
 	  sessions=; for corner in $(HANDOFF_CORNERS); do \
 	    $(handoff_corner_libs); \
-	    $(TIMING_ENV) LIBS="$$libs" CORNER=$$corner MODE=$$mode MODE_SDC=constraints/$$mode.sdc \
+	    $(TIMING_ENV) LIBS="$$timed" CORNER=$$corner MODE=$$mode MODE_SDC=constraints/$$mode.sdc \
 	      OUT_SDC=$(HANDOFF_DIR)/constraints/$${mode}_$$lower.sdc $(HANDOFF_NETLIST_ENV) \
 	      $(OPENROAD) -exit -no_splash -threads 1 scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$${mode}_$$lower.log 2>&1 & \
 	    sessions="$$sessions $$!"; \
@@ -160,8 +165,9 @@ handoff: $(CELL_MODELS)
 	    sessions=; for corner in $(HANDOFF_CORNERS); do \
 	      $(handoff_corner_libs); \
 	      sdc=$$(test $$kind = delivered && echo $(HANDOFF_DIR)/constraints/$${mode}_$$lower.sdc || echo constraints/$$mode.sdc); \
-	      LIBS="$$timed" MODE=$$mode CORNER=$$corner SDC_KIND=$$kind READ_SDC=$$sdc $(HANDOFF_NETLIST_ENV) \
-	        $(STA) -no_init -no_splash -threads 1 -exit scripts/handoff_readback.tcl \
+	      timer=$$(test $$kind = delivered && echo "$(STA) -no_init" || echo "$(OPENROAD)"); \
+	      LEFS='$(LEFS)' LIBS="$$timed" MODE=$$mode CORNER=$$corner SDC_KIND=$$kind READ_SDC=$$sdc $(HANDOFF_NETLIST_ENV) \
+	        $$timer -no_splash -threads 1 -exit scripts/handoff_readback.tcl \
 	        > $(HANDOFF_WORK)/readback_$${mode}_$${lower}_$$kind.log 2>&1 & \
 	      sessions="$$sessions $$!"; \
 	    done; \

@@ -29,6 +29,21 @@ Release 1.2 has release 1.1's function, ports, register map, modes and test proc
    register clock at SS        375 to 381 ps                               374 to 379 ps
    ==========================  ==========================================  ==========================================
 
+The delivered constraints of release 1.2 give these worst slacks in OpenSTA on the flow's own extraction (``make handoff`` on the release layout of run signoff-12, with the read-back of this release); as for release 1.0, they are not the sign-off figures.
+
+.. table:: Worst slack of release 1.2 with the delivered constraints in OpenSTA (ps)
+
+   =======  ========  =======  ========  =======  ========  =======
+   mode     SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
+   =======  ========  =======  ========  =======  ========  =======
+   func     40.4      12.3     305.3     7.3      351.9     8.1
+   shift    304.8     19.8     501.2     12.2     610.2     8.1
+   capture  40.4      19.8     202.3     12.2     258.4     8.1
+   bist     40.4      12.3     305.3     7.3      351.9     8.1
+   =======  ========  =======  ========  =======  ========  =======
+
+The reference pins of every delivered SDC are picked with the clock gate arc mended in the flop libraries (section Constraints). With the stock libraries the registers behind the gates held open in shift had no clock arrival and were left out of the mean, and the pin picked for shift at FF gave ``pix_valid`` 2.1 ps less hold than sign-off's timing of the same constraints (run signoff-12).
+
 The chip's placement of the block, its pin connections and its bump landing must be taken from the LEF abstract of release 1.2. Clock insertion is that of the routed layout of release 1.2 (run recovery-1, trial 7, the release layout); its power and drop are in the run record of its sign-off.
 
 Placement and pins
@@ -116,8 +131,8 @@ Hand-off views
                           delivered file                                       elements holds the bit that its position in
                                                                                the file gives over 16 loads
    mode constraints       read in OpenSTA on the netlist and SPEF at the       no unmatched object and no unconstrained
-                          SDC's corner                                         endpoint, slacks within 0.11 ps of the
-                                                                               project's SDC at every corner
+                          SDC's corner; the project's SDC timed in openroad,   endpoint, the same worst slacks as the
+                          as sign-off times it                                 project's SDC in every mode at every corner
    Liberty models         port slacks against flat timing at each corner       worst difference -16.1 ps (SS), -11.4 ps (TT),
                                                                                -8.6 ps (FF), never over +0.1 ps
    =====================  ===================================================  ===============================================

@@ -1,3 +1,9 @@
+# openroad links the netlist against the LEFs too; sta reads none
+if { [info commands read_lef] ne "" } {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+}
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
