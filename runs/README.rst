@@ -33,6 +33,7 @@ Each row is one run of the flow that decided something. Slack is the worst figur
    rebuild-1, dc97009, make signoff of releases 1.0 and 1.1 from a fresh clone (g), +46.7, 0, +7.8, 0, 0, 8298 and 8300, README.rst
    power-1, dc97009, power and area by class of release 1.1, n/a, n/a, n/a, n/a, n/a, 8300, power-1.rst
    register-census-1, 374cba0, register loads under the workload; gated RTL, n/a, n/a, n/a, n/a, n/a, n/a, register-census.rst
+   register-census-2, 461844a, register loads under the workload; release 1.2 RTL, n/a, n/a, n/a, n/a, n/a, n/a, register-census.rst
    recovery-1, (h), seven trial layouts of the gated RTL, +33.8 (e), 0, +8.0 (e), 0, 0, 7675, recovery-1.rst
    signoff-11, 87b6e55, whole sign-off (recorded) (i); faults 12 of 13, +43.2, 0, +5.5, 0, 0, 7675, README.rst
    signoff-12, 87215ca, SIGNOFF PASS (release bars; release 1.2); hand-off read-back and own equivalence failed, +43.2, 0, +5.5, 0, 0, 7675, signoff-12.rst

@@ -163,6 +163,8 @@ Results
 
 The census on the gated RTL reads the same counts and puts the 3,303 flops behind the new gates, and 2,827 flops keep a hold multiplexer.
 
+Run register-census-2 repeated ``make register-census`` on the release RTL of release 1.2 (commit 87215ca, after the line store's block stages moved behind the data path gate). It counted the same 27,353 ``clk`` cycles and gave the same table: 6,723 flops in class cycle, 3,339 block, 180 slice and 168 never, 3,303 behind the units' own gates and 2,827 with a hold multiplexer. The move changed which clock feeds three of the gates, not the loads.
+
 .. table:: Synthesis before and after (``make synth NUM_CORES=4``)
 
    ==================================  ===================  ===================
