@@ -297,3 +297,6 @@ include tests/rules/rules.mk
 
 # power and standard-cell area by class and by unit
 include scripts/power_breakdown.mk
+
+# clock gates against their model under the bench
+include tests/gate_activity/gate_activity.mk

@@ -2,7 +2,7 @@
 # proofs of the surviving mutants; the flow through global placement with its
 # own checks; equivalence of that netlist; early sign-off of the placed layout;
 # floorplan and scan rules; documents; the proofs of the clear of PEAK_FULLNESS
-# and of the rules that the mutant proofs assume
+# and of the rules that the mutant proofs assume; the clock gates against their model
 
 CI_DIR := $(BUILD)/ci
 CI_CORES ?= 8
@@ -10,7 +10,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 GPL_CHECK_DIR := $(CI_DIR)/gpl
 
 .PHONY: ci ci-function gpl-check ci-equivalence ci-early ci-floorplan ci-docs
-ci: ci-docs ci-function mutant-proofs gpl-check ci-equivalence ci-early ci-floorplan peak-clear-proof rule-proofs
+ci: ci-docs ci-function mutant-proofs gpl-check ci-equivalence ci-early ci-floorplan peak-clear-proof rule-proofs gate-activity
 	@echo "ci: every check passed"
 
 ci-function:
