@@ -25,6 +25,31 @@ module clock_gate_check (
 
   always @(posedge gated_clk) rose = 1'b1;
 
+  // A gate behind another one, such as the line store's block stages behind the
+  // data path gate, sees an edge of its own clock only where the first gate
+  // passes one. An enable that is high at an edge of the core clock where this
+  // gate's own clock had none asks for a load that is lost.
+  logic        own_enable = 1'bx; // the enable alone, as the latch holds it
+  logic        asked = 1'bx;      // that at the last edge of the core clock
+  logic        own_edge = 1'b0;   // the gate's own clock rose since that edge
+  int unsigned lost = 0;
+
+  always @(clk or enable)
+    if (clk === 1'b0) own_enable = enable;
+
+  always @(posedge slice_encoder_tb.clk) asked = own_enable;
+
+  always @(posedge clk) own_edge = 1'b1;
+
+  always @(negedge slice_encoder_tb.clk) begin
+    if (asked === 1'b1 && !own_edge) begin
+      lost++;
+      if (lost <= 3)
+        $error("gate check: %m enable high at an edge of the core clock that its own clock did not have");
+    end
+    own_edge = 1'b0;
+  end
+
   // judged at the end of the high phase, when the gated clock has settled
   always @(negedge clk) begin
     if (expected === 1'b0 || expected === 1'b1) begin
@@ -40,7 +65,8 @@ module clock_gate_check (
     rose = 1'b0;
   end
 
-  final $display("gate check: %m edges %0d passed %0d stopped %0d wrong %0d", checked, passed, stopped, wrong);
+  final $display("gate check: %m edges %0d passed %0d stopped %0d wrong %0d lost %0d",
+                 checked, passed, stopped, wrong, lost);
 
 endmodule
 
