@@ -121,6 +121,17 @@ module rule_check (
   end
 `endif
 
+`ifdef STORE_BUSY
+  // the line store's block stages sit behind the data path gate, and each loads
+  // only while store_busy, which is part of that gate's enable, is high
+  always_comb begin
+    if (dut.u_line_store.stage_first_enable || dut.u_line_store.stage_above_enable
+        || dut.u_line_store.block_output_enable) begin
+      assert (dut.store_busy);
+    end
+  end
+`endif
+
 `ifdef BIST_IDLE
   always_comb begin
     if (started) begin

@@ -17,6 +17,7 @@ flat_spacing_RULE := FLAT_SPACING
 sizes_delay_RULE := SIZES_DELAY=9
 slice_start_RULE := SLICE_START
 bist_idle_RULE := BIST_IDLE
+store_busy_RULE := STORE_BUSY
 
 # variants that break a rule, each of which must fail
 flat_spacing_unreset_RULE := FLAT_SPACING
@@ -27,6 +28,8 @@ slice_start_early_RULE := SLICE_START
 slice_start_early_PATCH := tests/rules/early_blocks.patch
 bist_idle_unreset_RULE := BIST_IDLE
 bist_idle_unreset_PATCH := tests/rules/block_active_reset.patch
+store_busy_early_RULE := STORE_BUSY
+store_busy_early_PATCH := tests/rules/store_idle.patch
 
 # Blocks reach the rate control only after a whole slice line, too deep for a
 # counterexample, so blocks are issued from reset to show that the sizes are
@@ -36,8 +39,8 @@ sizes_delay_early_PATCH := tests/rules/early_blocks.patch
 sizes_short_early_RULE := SIZES_DELAY=8
 sizes_short_early_PATCH := tests/rules/early_blocks.patch
 
-RULE_PASS := flat_spacing sizes_delay slice_start bist_idle sizes_delay_early
-RULE_FAIL := flat_spacing_unreset sizes_delay_unreset slice_start_early bist_idle_unreset sizes_short_early
+RULE_PASS := flat_spacing sizes_delay slice_start bist_idle store_busy sizes_delay_early
+RULE_FAIL := flat_spacing_unreset sizes_delay_unreset slice_start_early bist_idle_unreset store_busy_early sizes_short_early
 
 .PHONY: rule-proofs $(addprefix rule-proof-,$(RULE_PASS) $(RULE_FAIL))
 rule-proofs: $(addprefix rule-proof-,$(RULE_PASS) $(RULE_FAIL))
