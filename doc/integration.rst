@@ -29,7 +29,7 @@ Release 1.2 has release 1.1's function, ports, register map, modes and test proc
    register clock at SS        375 to 381 ps                               374 to 379 ps
    ==========================  ==========================================  ==========================================
 
-The delivered constraints of release 1.2 give these worst slacks in OpenSTA on the flow's own extraction (``make handoff`` on the release layout of run signoff-12, with the read-back of this release); as for release 1.0, they are not the sign-off figures.
+The delivered constraints of release 1.2 give these worst slacks in OpenSTA on the flow's own extraction (the hand-off of the release run signoff-13, whose read-back gave the project's slacks exactly); as for release 1.0, they are not the sign-off figures.
 
 .. table:: Worst slack of release 1.2 with the delivered constraints in OpenSTA (ps)
 
