@@ -34,10 +34,10 @@ Each row is one run of the flow that decided something. Slack is the worst figur
    power-1, dc97009, power and area by class of release 1.1, n/a, n/a, n/a, n/a, n/a, 8300, power-1.rst
    register-census-1, 374cba0, register loads under the workload; gated RTL, n/a, n/a, n/a, n/a, n/a, n/a, register-census.rst
    register-census-2, 461844a, register loads under the workload; release 1.2 RTL, n/a, n/a, n/a, n/a, n/a, n/a, register-census.rst
-   gate-activity-1, (j), 32 clock gates against their model under the workload; mutant 20 caught, n/a, n/a, n/a, n/a, n/a, n/a, ../tests/mutants/README.rst
+   gate-activity-1, (j), 32 clock gates against their model under four bench tests; mutant 20 caught, n/a, n/a, n/a, n/a, n/a, n/a, ../tests/mutants/README.rst
    recovery-1, (h), seven trial layouts of the gated RTL, +33.8 (e), 0, +8.0 (e), 0, 0, 7675, recovery-1.rst
    signoff-11, 87b6e55, whole sign-off (recorded) (i); faults 12 of 13, +43.2, 0, +5.5, 0, 0, 7675, README.rst
    signoff-12, 87215ca, SIGNOFF PASS (release bars; release 1.2); hand-off read-back and own equivalence failed, +43.2, 0, +5.5, 0, 0, 7675, signoff-12.rst
    signoff-13, 05aaa7a, SIGNOFF PASS (release bars; release 1.2); every own check and the signed hand-off passed, +43.2, 0, +5.5, 0, 0, 7675, signoff-13.rst
 
-Area is the placed standard-cell area with scan flops, without taps. (a) The first clock-tree run used the working tree between commits a117d77 and dfba786, with 5 lanes. (b) Run eco-1 set the ECO stage's setup margin to 25 ps on make's command line and left the RTL checks out; its goals check failed for want of the bench's figure. (c) Runs hold-1a, hold-1b and hold-1d changed settings of commit 7b1a16e's parent or of 7b1a16e itself in a copy: margin 8 alone, margin 8 with padding of missing ends only, and 7b1a16e without the router's crosstalk repair; slacks of hold-1b and hold-1d are the ECO stage's on extracted wires, the others sign-off's. (d) Run hold-2 traced the layout of release 1.0 (run signoff-9) and tried a copy without the hold buffers beyond the margin; it changed no file of the flow. (e) Flow timing on extracted wires, worst over the four modes, not sign-off's. (f) Run peak-clear-1 ran the configuration of release 1.1 on the working tree after commit 089781e, with the bench patch of commit 6f88209 not yet committed. (g) Run rebuild-1 gave both final DEFs the checksums of the releases and failed one planted fault in each configuration, whose reference run failed in the sign-off's copy of a project over 3 GB. (h) Trials 1 to 3 ran in copies of commits 2702552 and 72f7027 with changes not yet committed, trials 4 to 7 on the working tree between 0eef76d and the commit of release 1.2; the figures are those of trial 7. (i) Run signoff-11 recorded the figures of commit 87b6e55's layout. The reference run of the planted fault ``clock_tree_weak`` failed there, since placement estimates read the tree up to 365 ps, and the fault judges against 380 ps since. (j) Run gate-activity-1 ran ``make gate-activity`` on the working tree after commit 05aaa7a, with the check as committed next.
+Area is the placed standard-cell area with scan flops, without taps. (a) The first clock-tree run used the working tree between commits a117d77 and dfba786, with 5 lanes. (b) Run eco-1 set the ECO stage's setup margin to 25 ps on make's command line and left the RTL checks out; its goals check failed for want of the bench's figure. (c) Runs hold-1a, hold-1b and hold-1d changed settings of commit 7b1a16e's parent or of 7b1a16e itself in a copy: margin 8 alone, margin 8 with padding of missing ends only, and 7b1a16e without the router's crosstalk repair; slacks of hold-1b and hold-1d are the ECO stage's on extracted wires, the others sign-off's. (d) Run hold-2 traced the layout of release 1.0 (run signoff-9) and tried a copy without the hold buffers beyond the margin; it changed no file of the flow. (e) Flow timing on extracted wires, worst over the four modes, not sign-off's. (f) Run peak-clear-1 ran the configuration of release 1.1 on the working tree after commit 089781e, with the bench patch of commit 6f88209 not yet committed. (g) Run rebuild-1 gave both final DEFs the checksums of the releases and failed one planted fault in each configuration, whose reference run failed in the sign-off's copy of a project over 3 GB. (h) Trials 1 to 3 ran in copies of commits 2702552 and 72f7027 with changes not yet committed, trials 4 to 7 on the working tree between 0eef76d and the commit of release 1.2; the figures are those of trial 7. (i) Run signoff-11 recorded the figures of commit 87b6e55's layout. The reference run of the planted fault ``clock_tree_weak`` failed there, since placement estimates read the tree up to 365 ps, and the fault judges against 380 ps since. (j) Run gate-activity-1 ran ``make gate-activity`` on the working tree between commits 05aaa7a and d53adce, with the check as committed in d53adce; the CI rehearsal of commit 9df5b8f gave the same figures.
