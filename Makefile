@@ -86,7 +86,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
 FLOORPLAN_HOOKS := flow/config.mk flow/layer_rc.tcl flow/outline.tcl flow/macros.tcl \
-                   flow/scan_swap.tcl flow/sdc_exceptions.tcl flow/pdn.tcl flow/bumps.tcl flow/post_pdn.tcl
+                   flow/scan_swap.tcl flow/sdc_exceptions.tcl flow/pdn.tcl flow/bumps.tcl flow/spares.tcl flow/post_pdn.tcl
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) $(FLOW_SDC) $(FLOORPLAN_HOOKS),$(DONT_USE_CELLS) $(TOOL_VERSIONS))

@@ -54,6 +54,21 @@ export SCAN_ENABLE_PORT = scan_en
 # power grid and bumps
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
+
+# spare cell islands, placed firm after the power grid and before global
+# placement (specification, section Release 1.3); the dense area is where
+# release 1.2 placed most of the transform, sizer and packer cells
+export SPARE_PREFIX = spare_
+export SPARE_PITCH_UM = 25
+export SPARE_REACH_UM = 25
+export SPARE_ISLAND_WIDTH_UM = 4
+export SPARE_DENSE_AREA = 92 18 152 124
+export SPARE_MIX = AND2x2_ASAP7_75t_L 3 OR2x2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 \
+  INVx1_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 1 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 \
+  XOR2x1_ASAP7_75t_L 1 XNOR2x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 2
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
+export SPARE_LIST = $(STAGE_DIR)/floorplan/spares.txt
 export FLOORPLAN_RESULT_DEF = $(STAGE_DIR)/floorplan/floorplan.def
 export BUMP_PITCH_UM = 48
 export BUMP_PAD_UM = 16

@@ -6,6 +6,9 @@ set ::scan_leaf_penalty [expr { $::env(SCAN_LEAF_PENALTY_UM) * $dbu }]
 set ::scan_elements {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if { [string match $::env(SPARE_PREFIX)* [$inst getName]] } {
+    continue
+  }
   if { [string match SDFH* $master] || [string match scan_lockup_* [$inst getName]] } {
     dict set ::scan_elements [string map {\\ {}} [$inst getName]] $inst
   }

@@ -81,8 +81,9 @@ proc shorten { items window } {
 # scan flops and their clocks
 set core_flops {}
 set register_flops {}
+# spare registers stay off the chains
 foreach inst [$block getInsts] {
-  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+  if { ![string match SDFH* [[$inst getMaster] getName]] || [string match $::env(SPARE_PREFIX)* [$inst getName]] } {
     continue
   }
   set clock [clock_of [[$inst findITerm CLK] getNet] $clock_mux]
@@ -330,12 +331,12 @@ foreach tie $ties {
 }
 
 # repair inverters that drive nothing after the timing-driven placement and the
-# stitch are removed here, because every later stage would carry them to the
+# stitch are removed here (spare cells aside), because every later stage would carry them to the
 # final check (flow/unloaded_cells.tcl)
 set unloaded {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master isSequential] || [$master isBlock] } {
+  if { [$master isSequential] || [$master isBlock] || [string match $::env(SPARE_PREFIX)* [$inst getName]] } {
     continue
   }
   set outputs 0
