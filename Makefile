@@ -237,9 +237,21 @@ CLOCK_REPORT_LIMITS ?= clk:350:80 clk_reg:420:80
 CLOCK_REPORT_ROOTS ?= u_clock_reset.divider_q*
 CLOCK_REPORT := $(BUILD)/reports/clock_report.txt
 
+# how far an RTL clock gate's branch may land from its aim, in ps, derived in
+# the specification (section Release 1.2, Clock gate landing); TT is
+# judged against the wider of the two
+CLOCK_GATE_TOLERANCE ?= SS:20.5 FF:15.1
+CLOCK_GATE_JUDGED ?= *
+
+# a setting of the flow as its make reads it, continued lines joined and $$ taken as $
+flow_setting = $(subst $$$$,$$,$(shell sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' flow/config.mk | sed -n 's/^export $(1) = //p'))
+CLOCK_GATE_ENV = FLOW_DIR=flow CLOCK_GATE_TOLERANCE='$(CLOCK_GATE_TOLERANCE)' CLOCK_GATE_JUDGED='$(CLOCK_GATE_JUDGED)' \
+  CLOCK_GATE_MASTERS='$(call flow_setting,CLOCK_GATE_MASTERS)' MACRO_CLOCK_GATES='$(call flow_setting,MACRO_CLOCK_GATES)' \
+  CLOCK_DIVIDER_INSTANCE='$(call flow_setting,CLOCK_DIVIDER_INSTANCE)' CLOCK_GATE_AIMS='$(call flow_setting,CLOCK_GATE_AIMS)'
+
 clock-report: $(CLOCK_REPORT_DEF)
 	@mkdir -p $(dir $(CLOCK_REPORT)) && rm -f $(CLOCK_REPORT)
-	@status=0; $(foreach corner,SS TT FF,$(TIMING_ENV) CORNER=$(corner) LIBS='$(call corner_libs,$(corner))' \
+	@status=0; $(foreach corner,SS TT FF,$(TIMING_ENV) $(CLOCK_GATE_ENV) CORNER=$(corner) LIBS='$(call corner_libs,$(corner))' \
 	  DEF=$< ROUTED=$(CLOCK_REPORT_ROUTED) REPORT=$(CLOCK_REPORT) CLOCK_LIMITS='$(CLOCK_REPORT_LIMITS)' CLOCK_ROOTS='$(CLOCK_REPORT_ROOTS)' \
 	  $(TIMER) scripts/clock_report.tcl > $(BUILD)/reports/clock_report_$(corner).log 2>&1 || status=1;) \
 	cat $(CLOCK_REPORT); exit $$status
@@ -259,13 +271,34 @@ signoff:
 	$(MAKE) -k check-floorplan clock-report slvt-share netsim equivalence mutant-proofs rule-proofs peak-clear-proof hold-census \
 	  picture-routed handoff FLOORPLAN_CHECK_DEF=$(ROUTE_DIR)/final.def; \
 	echo $$? > $(BUILD)/reports/checks.status
+	@$(MAKE) --no-print-directory prune; echo $$? > $(BUILD)/reports/size.status
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/reports/signoff.status
 	@$(MAKE) -k handoff-signed; echo $$? > $(BUILD)/reports/signed.status
-	@for file in checks signoff signed; do echo "$(BUILD)/reports/$$file.status: $$(cat $(BUILD)/reports/$$file.status)"; done; \
-	exit $$(cat $(BUILD)/reports/checks.status $(BUILD)/reports/signoff.status $(BUILD)/reports/signed.status | grep -cv '^0$$')
+	@for file in checks size signoff signed; do echo "$(BUILD)/reports/$$file.status: $$(cat $(BUILD)/reports/$$file.status)"; done; \
+	exit $$(cat $(BUILD)/reports/checks.status $(BUILD)/reports/size.status $(BUILD)/reports/signoff.status $(BUILD)/reports/signed.status | grep -cv '^0$$')
 
 clean:
 	rm -rf $(BUILD)
+
+# The sign-off copies the project for each planted fault, and past 3 GB it
+# leaves out built files over 1 MB that no fault names, which failed a fault's
+# reference run once. The flow's own copies of every stage, the ECO's databases
+# of each mode and the extracted wires of the own checks are therefore removed
+# once the checks and the hand-off are built; every make target stays, with the
+# final database for a later metal change. The size is written down for the
+# run record, and the step fails at 3 GB or more.
+PROJECT_SIZE_LIMIT_MB ?= 3072
+PROJECT_SIZE := $(BUILD)/reports/project_size.txt
+
+.PHONY: prune
+prune:
+	@find $(FLOW_RESULTS) -maxdepth 1 -type f ! -name 6_final.odb ! -name '*.sdc' ! -name clock_period.txt -delete 2>/dev/null || true
+	@rm -f $(addprefix $(ECO_DIR)/,$(addsuffix .odb,$(ECO_MODES))) $(ECO_DIR)/*.spef
+	@find $(BUILD)/reports -name '*.spef' -delete 2>/dev/null || true
+	@mkdir -p $(dir $(PROJECT_SIZE))
+	@size=$$(du -smL --exclude=./$(BUILD_ROOT)/signoff/$(DESIGN) . | cut -f1); \
+	  echo "project size at sign-off $$size MB with the build and without the sign-off's own folder (limit $(PROJECT_SIZE_LIMIT_MB) MB)" | tee $(PROJECT_SIZE); \
+	  test $$size -lt $(PROJECT_SIZE_LIMIT_MB) || { echo "FAIL project size $$size MB"; exit 1; }
 
 # own netlist simulations and the equivalence proof
 include tools/simulate.mk tools/equivalence.mk tests/netlist/netlist.mk

@@ -443,6 +443,25 @@ The RTL names the kit's RVT ``ICGx1`` for every gate. A flop behind a data path 
 
 The global-route stage pads hold only at the ends under the flow's 8 ps margin, where release 1.1's repair went on padding ends that already met it (run hold-2). The ECO stage then times each mode on extracted wires and pads the few ends that extraction takes below 8 ps, again only those. The BIST result exceptions are taken back before the scan swap destroys their flops and applied again right after it, so no stage runs without them.
 
+Clock gate landing
+^^^^^^^^^^^^^^^^^^
+
+The clock report (``make clock-report``) compares every RTL clock gate with its aim on the final layout, on extracted wires at SS, TT and FF. A gate's offset is the mean clock arrival at the registers behind it, through any gates further down, less the mean at the ungated registers of its branch (behind the ``clk`` port, or behind ``u_datapath_gate``), with the macros and the clock divider left out as in the trim. The report lists each gate with its offset, its aim and the difference, and fails when the difference exceeds the tolerance of the corner.
+
+The tolerance adds two terms, both measured on release 1.2's layout. The trim adds whole delay buffers, and the buffer sizes that it chooses with them only divide that step, so a branch that it can reach lands within half a delay buffer of its aim on the trim's own wires. The first buffer, which drives the gate's clock pin, is the larger step: two buffers planted ahead of ``u_rate_control.u_init_gate`` moved its branch by 25.2 ps and then 18.7 ps at SS on placement estimates. The trim times on those estimates, and timing the same layout on extracted wires moves a gate's offset by up to 7.9 ps at SS and 8.2 ps at FF (``u_flatness.u_threshold_gate`` at both). The trim's mean over about 250 registers taken evenly differs from the full mean by 0.13 ps at most, which is left out.
+
+.. table:: Tolerance of a clock gate's landing
+
+   ======  ==============  ===================  ===========================  =========
+   corner  first delay     half a delay         estimated against            tolerance
+           buffer (ps)     buffer (ps)          extracted wires (ps)         (ps)
+   ======  ==============  ===================  ===========================  =========
+   SS      25.2            12.6                 7.9                          20.5
+   FF      13.8            6.9                  8.2                          15.1
+   ======  ==============  ===================  ===========================  =========
+
+The trim does not aim at TT. Every branch of release 1.2 lands at TT between its landings at SS and FF, so TT is judged against the wider of the two tolerances, 20.5 ps, and a failure there means that a branch does not track between the corners. The tolerance does not cover a branch that the trim cannot reach, because its delay buffers only add delay and no nearby tree net may be earlier, nor a change after a gate was trimmed, such as a later gate moving onto a tree net that it shares. Release 1.2 lands within the tolerance at every corner. Its largest differences are +11.7 ps at SS (``u_line_store.u_row_state_gate``, which no move of the trim improved) and -6.4 ps at FF (``u_line_store.u_stage_first_gate``).
+
 Outline
 ^^^^^^^
 

@@ -43,6 +43,19 @@ foreach pattern $::env(CLOCK_ROOTS) {
   }
 }
 
+# the earlier of the two edges at a clock pin is the one that the clock's own
+# rising edge launched: the rise at a pin in phase with the clock, the fall at
+# a pin behind an inversion; an arrival is never folded by the half period, so
+# a late tree reads late
+proc launch_arrival { pin } {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if { $rise eq "" || $fall eq "" } {
+    return ""
+  }
+  return [expr { min($rise, $fall) }]
+}
+
 set stream [open $::env(REPORT) a]
 set failed 0
 foreach clock [get_clocks *] {
@@ -56,17 +69,11 @@ foreach clock [get_clocks *] {
          || ([dict exists $claimed [get_full_name $pin]] && [dict get $claimed [get_full_name $pin]] ne $name) } {
       continue
     }
-    # the earlier of the two edges at the pin is the one that the clock's own
-    # rising edge launched: the rise at a pin in phase with the clock, the fall
-    # at a pin behind an inversion; an arrival is never folded by the half
-    # period, so a late tree reads late
-    set rise [get_property $pin arrival_max_rise]
-    set fall [get_property $pin arrival_max_fall]
-    if { $rise eq "" || $fall eq "" } {
+    set arrival [launch_arrival $pin]
+    if { $arrival eq "" } {
       incr unreached
       continue
     }
-    set arrival [expr { min($rise, $fall) }]
     if { [string match fakeram* [get_property [get_property $cell liberty_cell] name]] } {
       lappend macros $arrival
     } else {
@@ -102,5 +109,96 @@ foreach clock [get_clocks *] {
       [llength $macros] [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
   }
 }
+
+# each RTL clock gate against its aim: the mean arrival at the registers behind
+# it, less the mean at the ungated registers of its branch, as the tree's trim
+# reckons it
+source $::env(FLOW_DIR)/clock_balance.tcl
+
+proc mean_arrival_of { pins } {
+  set arrivals [lsearch -all -inline -not [lmap pin $pins { launch_arrival $pin }] {}]
+  if { [llength $arrivals] == 0 || [llength $arrivals] < [llength $pins] } {
+    return ""
+  }
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
+# the trim aims at SS and FF alone; at another corner a branch lands between
+# the two, so it takes the wider tolerance
+set tolerances {}
+foreach item $::env(CLOCK_GATE_TOLERANCE) {
+  lassign [split $item :] corner value
+  dict set tolerances $corner $value
+}
+if { [dict exists $tolerances $::env(CORNER)] } {
+  set tolerance [dict get $tolerances $::env(CORNER)]
+} elseif { [dict size $tolerances] > 0 } {
+  set tolerance [tcl::mathfunc::max {*}[dict values $tolerances]]
+} else {
+  puts $stream [format "FAIL clock gate aims at %s: no tolerance given" $::env(CORNER)]
+  close $stream
+  exit 1
+}
+
+set block [ord::get_db_block]
+set gates [rtl_clock_gates $block]
+set gate_names [lmap gate $gates { $gate getName }]
+set off_aim 0
+if { [llength $gates] == 0 } {
+  puts $stream [format "%-5s no RTL clock gate found" $::env(CORNER)]
+  incr off_aim
+}
+foreach { pattern aim } $::env(CLOCK_GATE_AIMS) {
+  if { [lsearch -glob $gate_names $pattern] < 0 } {
+    puts $stream [format "%-5s aim %s matches no RTL clock gate" $::env(CORNER) $pattern]
+    incr off_aim
+  }
+}
+foreach { root members } [gates_by_root $block $gates] {
+  set driver [net_driver $root]
+  set branch [string map {\\ {}} [expr { $driver eq "NULL" ? [$root getName] : "[$driver getName]/GCLK" }]]
+  set reference [ungated_sinks $block $root]
+  set reference_mean [mean_arrival_of $reference]
+  if { $reference_mean eq "" } {
+    puts $stream [format "%-5s branch %-38s no arrival at its %d ungated registers" $::env(CORNER) $branch [llength $reference]]
+    incr off_aim [llength $members]
+    continue
+  }
+  puts $stream [format "%-5s branch %-38s ungated %5d  mean %6.1f ps" $::env(CORNER) $branch [llength $reference] $reference_mean]
+  foreach gate $members {
+    set name [string map {\\ {}} [$gate getName]]
+    set sinks [gated_sinks $gate]
+    set mean [mean_arrival_of $sinks]
+    if { $mean eq "" } {
+      puts $stream [format "%-5s gate   %-38s no arrival at its %d registers  FAIL" $::env(CORNER) $name [llength $sinks]]
+      incr off_aim
+      continue
+    }
+    set offset [expr { $mean - $reference_mean }]
+    set aim [gate_aim $gate]
+    set difference [expr { $offset - $aim }]
+    set judged 0
+    foreach pattern $::env(CLOCK_GATE_JUDGED) {
+      if { [string match $pattern [$gate getName]] } {
+        set judged 1
+      }
+    }
+    if { !$judged } {
+      set verdict "not judged"
+    } elseif { abs($difference) <= $tolerance } {
+      set verdict PASS
+    } else {
+      set verdict FAIL
+      incr off_aim
+    }
+    puts $stream [format "%-5s gate   %-38s sinks %5d  offset %+6.1f  aim %+5.1f  off %+6.1f ps  within %s %s" $::env(CORNER) \
+      $name [llength $sinks] $offset $aim $difference $tolerance $verdict]
+  }
+}
+if { $off_aim > 0 } {
+  puts $stream [format "FAIL clock gate aims at %s: %d off by more than %s ps or not measured" $::env(CORNER) $off_aim $tolerance]
+  incr failed
+}
+
 close $stream
 exit [expr { $failed > 0 }]

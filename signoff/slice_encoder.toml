@@ -195,8 +195,9 @@ needs = ["build/slice_encoder/route/final.def", "build/slice_encoder/cts/scan_ch
 name = "clock_tree_weak"
 build = "python3 tests/faults/damage.py clock-buffers build/slice_encoder/route/final.def"
 # placement estimates read release 1.2's routed tree up to 36 ps later than
-# extraction (365 against 329 ps at SS), so this fault judges against 380 ps
-command = "make --no-print-directory clock-report -o build/slice_encoder/route/final.def CLOCK_REPORT_ROUTED=0 CLOCK_REPORT_LIMITS='clk:380:80 clk_reg:420:80'"
+# extraction (365 against 329 ps at SS), so this fault judges against 380 ps,
+# and it judges no clock gate's aim, which gate_off_aim covers
+command = "make --no-print-directory clock-report -o build/slice_encoder/route/final.def CLOCK_REPORT_ROUTED=0 CLOCK_REPORT_LIMITS='clk:380:80 clk_reg:420:80' CLOCK_GATE_JUDGED="
 says = "limits 380/80 FAIL"
 needs = ["build/slice_encoder/route/final.def"]
 
@@ -266,4 +267,14 @@ name = "unloaded_cell"
 build = "python3 tests/faults/damage.py unloaded-cell build/slice_encoder/route/final.def"
 command = "make --no-print-directory unloaded-cells -o build/slice_encoder/route/final.def"
 says = "FAIL cells that drive nothing"
+needs = ["build/slice_encoder/route/final.def"]
+
+[[fault]]
+name = "gate_off_aim"
+build = "python3 tests/faults/damage.py gate-delay build/slice_encoder/route/final.def"
+# the extractor refuses the damaged DEF, as for clock_tree_weak, so this runs on
+# placement parasitics; the insertion limits and the other gates are left to
+# the full report, so that the clean copy passes whatever they read
+command = "make --no-print-directory clock-report -o build/slice_encoder/route/final.def CLOCK_REPORT_ROUTED=0 CLOCK_REPORT_LIMITS= CLOCK_GATE_JUDGED=u_rate_control.u_init_gate.u_icg"
+says = "FAIL clock gate aims"
 needs = ["build/slice_encoder/route/final.def"]

@@ -4,7 +4,7 @@
 import re
 import sys
 
-USAGE = "usage: damage.py swap-chain|vt|clock-buffers|unloaded-cell FILE"
+USAGE = "usage: damage.py swap-chain|vt|clock-buffers|unloaded-cell|gate-delay FILE"
 
 
 # flops 5 and 6 of chain 0 change places in the chain order file
@@ -58,6 +58,39 @@ def unloaded_cell(path):
     print("damage: planted_unloaded_inverter added in %s" % path)
 
 
+# two delay buffers between one RTL clock gate's clock pin and its tree net,
+# placed at the gate as the tree's trim places its own, so that the gate's
+# registers land about two buffer delays behind their aim
+def gate_delay(path, gate="u_rate_control.u_init_gate.u_icg", count=2):
+    with open(path) as stream:
+        text = stream.read()
+    found = re.search(r"^\s*- %s \S+ \+ (?:PLACED|FIXED) \( (\d+) (\d+) \)" % re.escape(gate), text, flags=re.MULTILINE)
+    if not found:
+        sys.exit("damage: no component %s in %s" % (gate, path))
+    buffers = "".join("    - planted_gate_delay_%d BUFx2_ASAP7_75t_L + PLACED ( %s %s ) N ;\n"
+                      % (index, found.group(1), found.group(2)) for index in range(count))
+    text, done = re.subn(r"^(\s*COMPONENTS )(\d+)( ;\n)",
+                         lambda match: "%s%d%s%s" % (match.group(1), int(match.group(2)) + count, match.group(3), buffers),
+                         text, count=1, flags=re.MULTILINE)
+    if done == 0:
+        sys.exit("damage: no COMPONENTS section in %s" % path)
+    pin = "( %s CLK )" % gate
+    if text.count(pin) != 1:
+        sys.exit("damage: %s is on %d nets in %s" % (pin, text.count(pin), path))
+    text = text.replace(pin, "( planted_gate_delay_0 A )")
+    loads = ["( planted_gate_delay_%d A )" % (index + 1) for index in range(count - 1)] + [pin]
+    nets = "".join("    - planted_gate_delay_net_%d ( planted_gate_delay_%d Y ) %s + USE CLOCK ;\n" % (index, index, load)
+                   for index, load in enumerate(loads))
+    text, done = re.subn(r"^(NETS )(\d+)( ;\n)",
+                         lambda match: "%s%d%s%s" % (match.group(1), int(match.group(2)) + count, match.group(3), nets),
+                         text, count=1, flags=re.MULTILINE)
+    if done == 0:
+        sys.exit("damage: no NETS section in %s" % path)
+    with open(path, "w") as stream:
+        stream.write(text)
+    print("damage: %d delay buffers ahead of %s in %s" % (count, gate, path))
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit(USAGE)
@@ -72,6 +105,8 @@ def main():
     elif command == "clock-buffers":
         # every clock tree buffer of a DEF becomes a BUFx2
         rename(path, r"(- clkbuf\S* )BUFx\w+_ASAP7_75t_L ", r"\1BUFx2_ASAP7_75t_L ")
+    elif command == "gate-delay":
+        gate_delay(path)
     else:
         sys.exit(USAGE)
 
