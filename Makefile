@@ -44,6 +44,7 @@ FLOW_WORK := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 PICTURE ?= runs/placement.png
 ROUTED_PICTURE ?= runs/layout.png
+SPARE_PREFIX := $(shell sed -n 's/^export SPARE_PREFIX = //p' flow/config.mk)
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) \
@@ -207,7 +208,7 @@ PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 $(ROUTED_PICTURE): $(ROUTE_DIR)/final.def scripts/unit_picture.py
 	@mkdir -p $(@D)
 	$(PICTURE_PYTHON) scripts/unit_picture.py --def $< $(foreach lef,$(LEFS),--lef $(lef)) --png $@ \
-	  > $(ROUTE_DIR)/picture.log
+	  --spare-prefix '$(SPARE_PREFIX)' > $(ROUTE_DIR)/picture.log
 
 # the chains are reordered after the tree is built, so a placed layout is
 # checked against the stitched order and a later one against the new order;
@@ -259,7 +260,7 @@ clock-report: $(CLOCK_REPORT_DEF)
 SLVT_LIMIT_PCT ?= 35
 
 slvt-share: $(ROUTE_DIR)/final.def
-	$(PYTHON) scripts/slvt_share --def $< --limit $(SLVT_LIMIT_PCT)
+	$(PYTHON) scripts/slvt_share --def $< --limit $(SLVT_LIMIT_PCT) --spare-prefix '$(SPARE_PREFIX)'
 
 # from a clean build to GDS, the project's own checks and the hand-off views
 # with their read-back, then the sign-off run; the sign-off command stands on a
@@ -268,7 +269,7 @@ slvt-share: $(ROUTE_DIR)/final.def
 signoff:
 	$(MAKE) gds
 	@mkdir -p $(BUILD)/reports; \
-	$(MAKE) -k check-floorplan clock-report slvt-share netsim equivalence mutant-proofs rule-proofs peak-clear-proof hold-census \
+	$(MAKE) -k check-floorplan clock-report slvt-share spare-check netsim equivalence mutant-proofs rule-proofs peak-clear-proof hold-census \
 	  picture-routed handoff FLOORPLAN_CHECK_DEF=$(ROUTE_DIR)/final.def; \
 	echo $$? > $(BUILD)/reports/checks.status
 	@$(MAKE) --no-print-directory prune; echo $$? > $(BUILD)/reports/size.status
@@ -318,6 +319,9 @@ include scripts/register_census.mk
 
 # clock gate branches against the ungated registers, and cells that drive nothing
 include scripts/clock_gates.mk scripts/unloaded_cells.mk
+
+# spare cells as the floorplan placed them
+include scripts/spare_check.mk
 
 # proofs that the surviving mutants change no output
 include tests/mutants/mutants.mk

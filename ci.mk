@@ -20,9 +20,9 @@ ci-function:
 # a constraint that matches nothing already stops synthesis
 gpl-check: $(PLACE_DIR)/global.odb
 	@rm -rf $(GPL_CHECK_DIR) && mkdir -p $(GPL_CHECK_DIR)
-	GPL_ODB=$(PLACE_DIR)/global.odb CHECK_SDC=$(FLOW_SDC) CHECK_DIR=$(GPL_CHECK_DIR) \
+	GPL_ODB=$(PLACE_DIR)/global.odb CHECK_SDC=$(FLOW_SDC) CHECK_DIR=$(GPL_CHECK_DIR) SPARE_PREFIX='$(SPARE_PREFIX)' \
 	  CHECK_LIBS='$(call corner_libs,SS)' $(TIMER) flow/gpl_checks.tcl > $(GPL_CHECK_DIR)/checks.log 2>&1; \
-	  status=$$?; grep -h "^FAIL\|checks passed\|macros checked" $(GPL_CHECK_DIR)/checks.log; \
+	  status=$$?; grep -h "^FAIL\|checks passed\|macros checked\|spare cell pins" $(GPL_CHECK_DIR)/checks.log; \
 	  test $$status -eq 0 || { tail -20 $(GPL_CHECK_DIR)/checks.log; exit 1; }
 
 ci-equivalence: gpl-check

@@ -4,10 +4,11 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/checks
 HANDOFF_MODES := func shift capture bist
 HANDOFF_CHAINS ?= $(CTS_DIR)/scan_chains.txt
-HANDOFF_LAYOUT := $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.gds $(HANDOFF_CHAINS)
+HANDOFF_SPARES ?= $(FLOORPLAN_DIR)/spares.txt
+HANDOFF_LAYOUT := $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.gds $(HANDOFF_CHAINS) $(HANDOFF_SPARES)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_VIEWS := slice_encoder.gds slice_encoder.lef slice_encoder.v slice_encoder.spef \
-  slice_encoder_ss.lib slice_encoder_tt.lib slice_encoder_ff.lib scan_chains.txt \
+  slice_encoder_ss.lib slice_encoder_tt.lib slice_encoder_ff.lib scan_chains.txt slice_encoder.spares.csv \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,constraints/$(mode)_$(corner).sdc))
 HANDOFF_THREADS ?= 4
 STA ?= sta
@@ -42,6 +43,14 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_GDS_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 HANDOFF_MACROS := fakeram_256x64 fakeram7_64x28
 HANDOFF_MACRO_LEFS := $(foreach macro,$(HANDOFF_MACROS),$(filter %/$(macro).lef,$(LEFS)))
+
+# The spare cell view gives each island the nearest leaf of the ungated clk tree
+# and the skew that a spare register clocked from it would add at SS: the Elmore
+# delay of a wire on the clock layer as long as the distance, and what that wire
+# and the register's clock pin add to the leaf buffer's delay. The delay tables
+# grow with load almost alike at every input slew (0.48 to 0.49 ps/fF for a
+# BUFx12f from 20 to 40 ps), so one slew serves every leaf.
+HANDOFF_SPARE_SLEW ?= 40
 
 # the sign-off run that judged the layout, and the configuration that names its GDS
 HANDOFF_DESIGN ?= $(DESIGN)
@@ -113,6 +122,20 @@ handoff: $(CELL_MODELS)
 	    && grep -q "^FAIL pin clk has no label" $(HANDOFF_WORK)/gds_check_damaged.txt; then \
 	    echo "gds check with one macro moved and the clk label removed: $$(grep -c ^FAIL $(HANDOFF_WORK)/gds_check_damaged.txt) faults"; \
 	  else echo "handoff: the GDS check did not catch a moved macro and a missing label"; cat $(HANDOFF_WORK)/gds_check_damaged.txt; exit 1; fi
+
+# the spare cell view is read back against the floorplan's list and the layout
+	$(PYTHON) scripts/handoff_spares --list $(HANDOFF_SPARES) --def $(ROUTE_DIR)/final.def $(addprefix --lef ,$(LEFS)) \
+	  $(addprefix --lib ,$(call corner_libs,SS)) --platform-rc $(PLATFORM_DIR)/setRC.tcl --layer-rc flow/layer_rc.tcl \
+	  --prefix '$(SPARE_PREFIX)' --slew $(HANDOFF_SPARE_SLEW) -o $(HANDOFF_DIR)/slice_encoder.spares.csv
+	$(PYTHON) scripts/handoff_spares_check $(HANDOFF_DIR)/slice_encoder.spares.csv --list $(HANDOFF_SPARES) \
+	  --def $(ROUTE_DIR)/final.def --prefix '$(SPARE_PREFIX)' > $(HANDOFF_WORK)/spares_check.txt; \
+	  status=$$?; cat $(HANDOFF_WORK)/spares_check.txt; exit $$status
+	@sed '$$d' $(HANDOFF_DIR)/slice_encoder.spares.csv > $(HANDOFF_WORK)/spares_short.csv; \
+	  $(PYTHON) scripts/handoff_spares_check $(HANDOFF_WORK)/spares_short.csv --list $(HANDOFF_SPARES) \
+	    --def $(ROUTE_DIR)/final.def --prefix '$(SPARE_PREFIX)' > $(HANDOFF_WORK)/spares_check_short.txt; \
+	  if test $$? -ne 0 && grep -q "^FAIL spares view: .* of the list is not in the view" $(HANDOFF_WORK)/spares_check_short.txt; then \
+	    echo "spares view without its last row: $$(grep "^FAIL spares view: .* not in the view" $(HANDOFF_WORK)/spares_check_short.txt)"; \
+	  else echo "handoff: the spares view check did not catch a missing row"; cat $(HANDOFF_WORK)/spares_check_short.txt; exit 1; fi
 
 # the chain order file is read back by shifting the delivered netlist with it
 	$(PYTHON) scripts/shift_sim --netlist $(HANDOFF_DIR)/slice_encoder.v --chains $(HANDOFF_DIR)/scan_chains.txt \

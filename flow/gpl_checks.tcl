@@ -8,13 +8,35 @@ set failures {}
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
-# every endpoint constrained
+# every endpoint constrained. A spare register keeps its clock pin on its
+# island's low tie until a metal change takes it, so spare pins are dropped
+# from the findings, and so is a warning that lists nothing else.
 set report $::env(CHECK_DIR)/check_setup.txt
-check_setup -unconstrained_endpoints -no_clock -generated_clocks > $report
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $report
 set stream [open $report r]
-set findings [string trim [read $stream]]
+set lines [split [string trim [read $stream]] "\n"]
 close $stream
-if {$findings ne ""} {
+set findings {}
+set spare_pins 0
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set warning [lindex $lines $index]
+  set listed {}
+  set spares 0
+  while {[regexp {^\s+(\S+)$} [lindex $lines [expr {$index + 1}]] -> object]} {
+    incr index
+    if {$::env(SPARE_PREFIX) ne "" && [string match $::env(SPARE_PREFIX)* $object]} {
+      incr spares
+    } else {
+      lappend listed $object
+    }
+  }
+  incr spare_pins $spares
+  if {[llength $listed] > 0 || $spares == 0} {
+    lappend findings $warning {*}$listed
+  }
+}
+puts "spare cell pins left out of the setup check: $spare_pins"
+if {[llength $findings] > 0} {
   lappend failures "unconstrained or unclocked endpoints, see $report"
 }
 

@@ -152,7 +152,7 @@ if { $part eq "layout" } {
   }
 
   # instances by kind
-  set kinds {hold 0 rebuffer 0 port 0 tree 0 other 0 rebuilt 0}
+  set kinds {hold 0 rebuffer 0 port 0 tree 0 other 0 rebuilt 0 spare 0}
   set patterns {}
   set placed 0
   set macros 0
@@ -181,6 +181,10 @@ if { $part eq "layout" } {
       {^macro_clock_buffer_[0-9]+$} -
       {^clk_reg_delay_buffer_[0-9]+$} { set kind tree }
       {^remap[0-9]+$} { set kind rebuilt }
+    }
+    # spare cells, buffers among them, come from the floorplan and not from a repair
+    if { $::env(SPARE_PREFIX) ne "" && [string match $::env(SPARE_PREFIX)* $name] } {
+      set kind spare
     }
     if { $kind eq "" && ![string match u_* $name] && ![regexp {^_[0-9_]+_$} $name] \
          && [regexp {^(BUF|INV|HB)} [$master getName]] } {

@@ -145,6 +145,10 @@ if { $part eq "layout" } {
     if { ![$master isSequential] || [$master isBlock] } {
       continue
     }
+    # spare registers hang on their island's tie, on no leaf of a tree
+    if { $::env(SPARE_PREFIX) ne "" && [string match $::env(SPARE_PREFIX)* [$inst getName]] } {
+      continue
+    }
     set clock [$inst findITerm CLK]
     if { $clock eq "NULL" } {
       continue

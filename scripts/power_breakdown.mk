@@ -12,11 +12,11 @@ POWER_THREADS ?= 3
 .PHONY: power-breakdown
 power-breakdown:
 	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
-	$(PYTHON) scripts/power_breakdown prepare --run $(POWER_RUN) --pins $(POWER_DIR)/pins.tsv
+	$(PYTHON) scripts/power_breakdown prepare --run $(POWER_RUN) --pins $(POWER_DIR)/pins.tsv --spare-prefix '$(SPARE_PREFIX)'
 	@LEFS='$(LEFS)' DEF=$(POWER_DEF) \
 	  PORTS_SDC=$(POWER_RUN)/power/ports.sdc PINS=$(POWER_DIR)/pins.tsv OUT=$(POWER_DIR)/timer.tsv \
 	  THREADS=$(POWER_THREADS) $(TIMER) scripts/power_breakdown.tcl > $(POWER_DIR)/timer.log 2>&1 \
 	  || { tail -20 $(POWER_DIR)/timer.log; echo "FAIL power breakdown: timer session"; exit 1; }
 	$(PYTHON) scripts/power_breakdown report --run $(POWER_RUN) --def $(POWER_DEF) --config $(POWER_CONFIG) \
 	  $(foreach lef,$(LEFS),--lef $(lef)) --timer $(POWER_DIR)/timer.tsv $(if $(POWER_CENSUS),--census $(POWER_CENSUS)) \
-	  --out $(POWER_DIR)
+	  --spare-prefix '$(SPARE_PREFIX)' --out $(POWER_DIR)

@@ -31,6 +31,7 @@ FLOW_COLOR = "#a8a8a8"
 TOP_COLOR = "#404040"
 STRAP_COLOR = "#c4c9e4"
 MACRO_COLOR = "#000000"
+SPARE_COLOR = "#00ff00"
 PHYSICAL_CLASSES = {"SPACER", "WELLTAP", "ENDCAP", "ANTENNACELL"}
 STRAP_LAYERS = {"M8", "M9"}
 MACRO_LABELS = {"line_store": "line store", "rate_buffer": "rate buffer", "rate_control": "rate"}
@@ -220,6 +221,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=760)
+    parser.add_argument("--spare-prefix", default="", help="name prefix of the spare cells, drawn apart")
     args = parser.parse_args()
 
     masters = read_lefs(args.lef)
@@ -232,6 +234,7 @@ def main():
     unit_names = [unit for unit, _ in UNITS]
     cells = defaultdict(list)
     macros = []
+    spares = []
     for component in design["components"]:
         if component["location"] is None:
             raise PictureError(f"{component['name']} is not placed")
@@ -239,6 +242,8 @@ def main():
         box = footprint(component, masters, dbu)
         if master_class.startswith("BLOCK"):
             macros.append((component["name"], box))
+        elif args.spare_prefix and component["name"].startswith(args.spare_prefix):
+            spares.append(box)
         elif not PHYSICAL_CLASSES.intersection(master_class.split()):
             cells[classify(component["name"], unit_names)].append(box)
     empty = [unit for unit in unit_names if not cells[unit]]
@@ -246,12 +251,14 @@ def main():
         raise PictureError(f"no cells for unit(s) {', '.join(empty)}")
 
     counts = Counter({group: len(boxes) for group, boxes in cells.items()})
-    print(" ".join(f"{group}={counts[group]}" for group in unit_names + ["flow", "top"]), f"macros={len(macros)}")
+    print(" ".join(f"{group}={counts[group]}" for group in unit_names + ["flow", "top"]), f"macros={len(macros)}",
+          f"spares={len(spares)}")
 
     # scale from the legend width
     legend = [(unit.replace("_", " "), unit) for unit in unit_names]
-    legend += [("repair and clock buffers", "flow"), ("top-level logic", "top"),
-               ("SRAM macro", "macro"), ("M8/M9 power straps", "strap")]
+    legend += [("repair and clock buffers", "flow"), ("top-level logic", "top")]
+    legend += [("SPARE CELLS", "spare")] if spares else []
+    legend += [("SRAM macro", "macro"), ("M8/M9 power straps", "strap")]
     die = design["die"]
     probe = 1000
     label_width = max(text_size(text, probe, dbu)[0] for text, _ in legend) * TEXT_HEIGHT / probe
@@ -263,7 +270,7 @@ def main():
     layout.dbu = dbu
     top = layout.create_cell("picture")
     layers = {}
-    for key in unit_names + ["flow", "top", "strap", "macro", "die", "label_back", "text"]:
+    for key in unit_names + ["flow", "top", "strap", "spare", "macro", "die", "label_back", "text"]:
         layers[key] = layout.layer(len(layers) + 1, 0)
 
     # each pixel takes the group with the most cell area in its 3 x 3 neighbourhood
@@ -298,6 +305,12 @@ def main():
         else:
             top.shapes(layers["strap"]).insert(db.Box(box.center().x - line // 2, box.bottom, box.center().x + line // 2, box.top))
     top.shapes(layers["die"]).insert(die)
+
+    # spare islands as their cells, a pixel wider all round so that an island of a few microns shows
+    region = db.Region()
+    for box in spares:
+        region.insert(box.enlarged(round(pixel)))
+    top.shapes(layers["spare"]).insert(region.merged())
 
     # macros with their labels
     label_height = round(TEXT_HEIGHT * pixel)
@@ -347,6 +360,7 @@ def main():
     for unit, color in UNITS:
         add(unit, color)
     add("strap", STRAP_COLOR)
+    add("spare", SPARE_COLOR, frame="#000000")
     add("macro", None, frame=MACRO_COLOR, width=2)
     add("die", None, frame="#000000")
     add("label_back", "#ffffff")

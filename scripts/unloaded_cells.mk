@@ -3,7 +3,6 @@
 
 UNLOADED_CELLS_DEF ?= $(ROUTE_DIR)/final.def
 UNLOADED_CELLS_LOG := $(BUILD)/reports/unloaded_cells.log
-SPARE_PREFIX := $(shell sed -n 's/^export SPARE_PREFIX = //p' flow/config.mk)
 
 .PHONY: unloaded-cells
 unloaded-cells: $(UNLOADED_CELLS_DEF)

@@ -278,3 +278,10 @@ build = "python3 tests/faults/damage.py gate-delay build/slice_encoder/route/fin
 command = "make --no-print-directory clock-report -o build/slice_encoder/route/final.def CLOCK_REPORT_ROUTED=0 CLOCK_REPORT_LIMITS= CLOCK_GATE_JUDGED=u_rate_control.u_init_gate.u_icg"
 says = "FAIL clock gate aims"
 needs = ["build/slice_encoder/route/final.def"]
+
+[[fault]]
+name = "spare_moved"
+build = "python3 tests/faults/damage.py spare-moved build/slice_encoder/route/final.def"
+command = "make --no-print-directory spare-check -o build/slice_encoder/route/final.def"
+says = "FAIL spare moved"
+needs = ["build/slice_encoder/route/final.def", "build/slice_encoder/floorplan/spares.txt"]

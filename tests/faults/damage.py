@@ -4,7 +4,7 @@
 import re
 import sys
 
-USAGE = "usage: damage.py swap-chain|vt|clock-buffers|unloaded-cell|gate-delay FILE"
+USAGE = "usage: damage.py swap-chain|vt|clock-buffers|unloaded-cell|gate-delay|spare-moved FILE"
 
 
 # flops 5 and 6 of chain 0 change places in the chain order file
@@ -91,6 +91,20 @@ def gate_delay(path, gate="u_rate_control.u_init_gate.u_icg", count=2):
     print("damage: %d delay buffers ahead of %s in %s" % (count, gate, path))
 
 
+# the first spare cell of a DEF moves ten sites east, as a placer that took a
+# firm cell for a movable one would leave it
+def spare_moved(path):
+    with open(path) as stream:
+        text = stream.read()
+    match = re.search(r"^\s*- (spare_\S+) \S+ \+ FIXED \( (\d+) ", text, re.M)
+    if not match:
+        sys.exit("damage: no fixed spare cell in %s" % path)
+    text = text[:match.start(2)] + str(int(match.group(2)) + 540) + text[match.end(2):]
+    with open(path, "w") as stream:
+        stream.write(text)
+    print("damage: %s moved 0.54 um east in %s" % (match.group(1), path))
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit(USAGE)
@@ -102,6 +116,8 @@ def main():
         rename(path, r"(- \S+ \w+_ASAP7_75t_)L ", r"\1SL ")
     elif command == "unloaded-cell":
         unloaded_cell(path)
+    elif command == "spare-moved":
+        spare_moved(path)
     elif command == "clock-buffers":
         # every clock tree buffer of a DEF becomes a BUFx2
         rename(path, r"(- clkbuf\S* )BUFx\w+_ASAP7_75t_L ", r"\1BUFx2_ASAP7_75t_L ")
