@@ -383,7 +383,9 @@ proc set_gate_delay { block gate count } {
 # where the placement estimate had it earlier.
 proc balance_rtl_gates { block estimate } {
   set db [ord::get_db]
-  set ::gate_delay_index 0
+  if { ![info exists ::gate_delay_index] } {
+    set ::gate_delay_index 0
+  }
   set gate_names [lmap gate [rtl_clock_gates $block] { $gate getName }]
   foreach { pattern aim } $::env(CLOCK_GATE_AIMS) {
     if { [lsearch -glob $gate_names $pattern] < 0 } {
@@ -436,14 +438,22 @@ proc balance_rtl_gates { block estimate } {
         }
       }
 
-      # delay buffers and sizes together
+      # delay buffers and sizes together. The buffers behind the gate are
+      # never made weaker than the tree builder left them: a weak buffer at
+      # the head of a wide branch slows its far leaves most, which took the
+      # data path branch 27 ps past the rest of the tree in a trial layout,
+      # while a delay buffer ahead of the gate moves the branch as a whole
       set buffers [first_buffers $gate]
       set choice [list 0 [lmap buffer $buffers { [$buffer getMaster] getName }]]
+      set weakest 0
+      foreach buffer $buffers {
+        set weakest [expr { max($weakest, [lsearch -exact $::env(CLOCK_BUFFERS) [[$buffer getMaster] getName]]) }]
+      }
       for { set count 0 } { $count <= $::env(CLOCK_GATE_DELAY_MAX_STAGES) } { incr count } {
         set_gate_delay $block $gate $count
         {*}$estimate
         set base [scene_means $reference]
-        foreach size $::env(CLOCK_BUFFERS) {
+        foreach size [lrange $::env(CLOCK_BUFFERS) $weakest end] {
           set master [$db findMaster $size]
           if { $master eq "NULL" } {
             utl::error FLW 947 "clock buffer $size not found"

@@ -45,6 +45,12 @@ balance_register_tree $block {estimate_parasitics -placement}
 balance_rtl_gates $block {estimate_parasitics -placement}
 detailed_placement
 
+# Legalization and the gates trimmed later move a branch that was trimmed
+# first (by up to 25 ps at SS in a trial layout with spare islands), so the
+# trim runs once more on the legalized layout
+balance_rtl_gates $block {estimate_parasitics -placement}
+detailed_placement
+
 global_connect
 source $::env(FLOW_DIR)/scan_reorder.tcl
 
