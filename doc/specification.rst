@@ -443,25 +443,6 @@ The RTL names the kit's RVT ``ICGx1`` for every gate. A flop behind a data path 
 
 The global-route stage pads hold only at the ends under the flow's 8 ps margin, where release 1.1's repair went on padding ends that already met it (run hold-2). The ECO stage then times each mode on extracted wires and pads the few ends that extraction takes below 8 ps, again only those. The BIST result exceptions are taken back before the scan swap destroys their flops and applied again right after it, so no stage runs without them.
 
-Clock gate landing
-^^^^^^^^^^^^^^^^^^
-
-The clock report (``make clock-report``) compares every RTL clock gate with its aim on the final layout, on extracted wires at SS, TT and FF. A gate's offset is the mean clock arrival at the registers behind it, through any gates further down, less the mean at the ungated registers of its branch (behind the ``clk`` port, or behind ``u_datapath_gate``), with the macros and the clock divider left out as in the trim. The report lists each gate with its offset, its aim and the difference, and fails when the difference exceeds the tolerance of the corner.
-
-The tolerance adds two terms, both measured on release 1.2's layout. The trim adds whole delay buffers, and the buffer sizes that it chooses with them only divide that step, so a branch that it can reach lands within half a delay buffer of its aim on the trim's own wires. The first buffer, which drives the gate's clock pin, is the larger step: two buffers planted ahead of ``u_rate_control.u_init_gate`` moved its branch by 25.2 ps and then 18.7 ps at SS on placement estimates. The trim times on those estimates, and timing the same layout on extracted wires moves a gate's offset by up to 7.9 ps at SS and 8.2 ps at FF (``u_flatness.u_threshold_gate`` at both). The trim's mean over about 250 registers taken evenly differs from the full mean by 0.13 ps at most, which is left out.
-
-.. table:: Tolerance of a clock gate's landing
-
-   ======  ==============  ===================  ===========================  =========
-   corner  first delay     half a delay         estimated against            tolerance
-           buffer (ps)     buffer (ps)          extracted wires (ps)         (ps)
-   ======  ==============  ===================  ===========================  =========
-   SS      25.2            12.6                 7.9                          20.5
-   FF      13.8            6.9                  8.2                          15.1
-   ======  ==============  ===================  ===========================  =========
-
-The trim does not aim at TT. Every branch of release 1.2 lands at TT between its landings at SS and FF, so TT is judged against the wider of the two tolerances, 20.5 ps, and a failure there means that a branch does not track between the corners. The tolerance does not cover a branch that the trim cannot reach, because its delay buffers only add delay and no nearby tree net may be earlier, nor a change after a gate was trimmed, such as a later gate moving onto a tree net that it shares. Release 1.2 lands within the tolerance at every corner. Its largest differences are +11.7 ps at SS (``u_line_store.u_row_state_gate``, which no move of the trim improved) and -6.4 ps at FF (``u_line_store.u_stage_first_gate``).
-
 Outline
 ^^^^^^^
 
@@ -501,3 +482,119 @@ Targets
    =======================  ==============  ==========  ===============================================
 
 Every limit of the requirements holds as for release 1.0. The configuration carries the four sign-off figures as goals, and the hold census (``make hold-census``, part of ``make signoff``) fails above 1,800 hold buffers.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's function, RTL, outline and pins, built again with spare cells in the base layers, so that a later function change can be made in metal alone. Four encoders of this block go onto one chip, and the next change on the block is planned as a metal-only ECO on release 1.3's routed database, judged by the sign-off's frozen check with the base layers kept. The ports, the register map, the behaviour at every port, the locked testbench and every limit stay as they are.
+
+Spare cells
+^^^^^^^^^^^
+
+Release 1.1's change added 21 cells: a two-input AND ahead of each of 15 register inputs, two AND5, an AND3, an OR4, an inverter and a NAND2 for the decode. A change of that kind to a register field, a condition or a counter bit needs two-input gates of both polarities (every scan flop of the kit has only QN, so a decode takes whichever polarity the flop gives), inverters and buffers, a multiplexer for a new load enable (an AO22, or an AOI21 or OAI21 with an inverter), an XOR and an XNOR for a counter bit, and registers. Wider gates are built from two-input ones. Each island holds the mix below, and the 6 islands whose centre lies where release 1.2 placed most of the transform, sizer and packer cells (x 92 to 152 um, y 18 to 124 um, the 10th to 90th percentiles of those units' cells in run signoff-13) hold it twice.
+
+.. table:: Mix of one spare island
+
+   ================  =====  ============================================
+   cell              count  use
+   ================  =====  ============================================
+   ``AND2x2``        3      gating a register input, decode
+   ``OR2x2``         2      decode, set terms
+   ``NAND2x1``       2      decode, the AND of two QN outputs inverted
+   ``NOR2x1``        2      the AND of two QN outputs
+   ``INVx1``         2      polarity
+   ``BUFx2``         2      a long new net, a delay for hold
+   ``AO22x1``        1      multiplexer with both selects
+   ``AOI21x1``       1      multiplexer or enable with an inverter
+   ``OAI21x1``       1      clear or set term
+   ``XOR2x1``        1      counter bit
+   ``XNOR2x1``       1      counter bit
+   ``SDFHx1``        2      register
+   ``TIELOx1``       1      ties every spare input but those below
+   ``TIEHIx1``       1      ties the inputs of the inverters and buffers
+   ================  =====  ============================================
+
+Islands stand on a square grid of 25 um pitch over the core. A grid point inside a macro or its halo moves to the nearest point of the standard-cell area within half a pitch, or is dropped, and islands are then added at the farthest point until every point of the standard-cell area (on a 2 um grid) is within 25 um of an island. Each island's cells are placed in the rows nearest its centre within 4 um of it, on free sites between the taps. The layout of release 1.3 has 33 islands: 780 spare cells and 66 tie cells, 99.0 um\ :sup:`2`, with every point of the standard-cell area within 19.3 um of an island. The spare cells are 1.6% of the placed standard cells. Counted at the floorplan, the spares take the utilization on the frozen outline from 52.98% to 53.37%, within the floorplan rule of 53 +- 1%.
+
+Every spare input is tied to its island's tie net, so that a metal change frees an input by cutting one wire, and every spare output is left unconnected. The spare registers are not on the scan chains, and their clock, data, scan input and scan enable are tied low. A metal change clocks a spare register from the nearest leaf net of the ungated ``clk`` tree (a net ``clkbuf_leaf_*_clk`` driven by a tree buffer that drives registers), cutting its clock tie. The hand-off's spare cell list names that net for each island, with its distance and the skew that the added branch costs.
+
+All spare cells and their tie nets are named with the prefix ``spare_`` (``spare_i07_sdfhx1_1``, ``spare_i07_tielo``, ``spare_i07_tie_low``), are created after the power grid and before global placement, are placed FIRM, and every cell but the registers and both tie nets are marked dont_touch. The tree builder stops on a dont_touch register, so the spare registers are left free, and no step reaches them since their only nets are the dont_touch tie nets. The steps of the flow that could move, size, buffer or remove a spare cell, and what stops each, are listed below.
+
+.. table:: Flow steps that could change a spare cell
+
+   ================================================  =================================================
+   step                                              what stops it
+   ================================================  =================================================
+   removal of unloaded logic, tie fanout repair and  they run in the floorplan step, before the spares
+   buffer removal at the floorplan                   are made
+   buffer removal before global placement            dont_touch on the spare buffers
+   global and detailed placement, legalization in    FIRM placement
+   every later stage, filler insertion
+   design repair (slew, capacitance, fanout, wire    dont_touch on the cells and the tie nets; the
+   length) after placement, the tree and global      repair reports the 33 tie cells as held
+   route
+   timing repair, hold repair, the ECO stage         dont_touch; spare outputs have no net, so no path
+                                                     reaches a spare cell
+   the scan stitch, its sweep of cells that drive    the stitch and the reorder leave out the prefix
+   nothing, and the chain reorder after the tree
+   the trim's removal of clock buffers without a     it removes only buffers on clock nets
+   load
+   the final check of cells that drive nothing       it lists spare cells by the prefix
+   ================================================  =================================================
+
+``make spare-check`` compares every spare cell of the final layout with the list that the floorplan wrote: the same cell, location, orientation and FIRM status, every input on its island's tie net and every output unconnected, and no other cell with the prefix.
+
+Where a check would flag a spare cell, it names the prefix with its reason and still fails on any other cell. The check of cells that drive nothing lists the 780 spare cells as driving nothing by design and fails on a planted inverter outside the prefix (fault ``unloaded_cell``). The chain rule of the floorplan check counts the 78 spare registers apart from the 10,340 scan flops of the chains.
+
+Clock tree with spare islands
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The spare islands change the placement, and with it the tree that the tree builder makes. In the first layout with spares, ``clk`` reached 286.9 to 356.5 ps at SS against 287.8 to 329.0 ps in release 1.2, past the limit of 350 ps, and the hold buffers rose from 1,470 to 2,035. The late branch was the data path gate's: the line store's block stages at 347 to 356 ps and the block former at 342 to 345 ps. Two things of the trim made it. The data path branch came out of the tree builder 14.8 ps early at SS, and the trim brought its mean to the aim by making the buffer behind the gate a BUFx8 at a fanout of 12, whose slow edge slowed the far leaves most (a BUFx4 stage behind it took 62.7 ps). The gates trimmed later in the same pass then moved the line store's branches by up to 25 ps after their own trim, as the clock gate landing check showed (section Clock gate landing).
+
+The trim therefore never makes a buffer behind a gate weaker than the tree builder left it, so a branch is delayed only by delay buffers ahead of its gate, which move it as a whole, and it runs a second pass over every gate once the first pass is legalized. With both, ``clk`` is at 287.1 to 323.7 ps at SS with 36.6 ps of skew in a trial layout, below release 1.2's 329.0 ps and 41.2 ps, and the hold buffers fall to 1,597. The release's figures are given in its run record.
+
+Clock gate landing
+^^^^^^^^^^^^^^^^^^
+
+The clock report (``make clock-report``) compares every RTL clock gate with its aim on the final layout, on extracted wires at SS, TT and FF. A gate's offset is the mean clock arrival at the registers behind it, through any gates further down, less the mean at the ungated registers of its branch (behind the ``clk`` port, or behind ``u_datapath_gate``), with the macros and the clock divider left out as in the trim. The report lists each gate with its offset, its aim and the difference, and fails when the difference exceeds the tolerance of the corner.
+
+The tolerance adds two terms, both measured on release 1.2's layout. The trim adds whole delay buffers, and the buffer sizes that it chooses with them only divide that step, so a branch that it can reach lands within half a delay buffer of its aim on the trim's own wires. The first buffer, which drives the gate's clock pin, is the larger step: two buffers planted ahead of ``u_rate_control.u_init_gate`` moved its branch by 25.2 ps and then 18.7 ps at SS on placement estimates. The trim times on those estimates, and timing the same layout on extracted wires moves a gate's offset by up to 7.9 ps at SS and 8.2 ps at FF (``u_flatness.u_threshold_gate`` at both). The trim's mean over about 250 registers taken evenly differs from the full mean by 0.13 ps at most, which is left out.
+
+.. table:: Tolerance of a clock gate's landing
+
+   ======  ==============  ===================  ===========================  =========
+   corner  first delay     half a delay         estimated against            tolerance
+           buffer (ps)     buffer (ps)          extracted wires (ps)         (ps)
+   ======  ==============  ===================  ===========================  =========
+   SS      25.2            12.6                 7.9                          20.5
+   FF      13.8            6.9                  8.2                          15.1
+   ======  ==============  ===================  ===========================  =========
+
+The trim does not aim at TT. Every branch of release 1.2 lands at TT between its landings at SS and FF, so TT is judged against the wider of the two tolerances, 20.5 ps, and a failure there means that a branch does not track between the corners. The tolerance does not cover a branch that the trim cannot reach, because its delay buffers only add delay and no nearby tree net may be earlier, nor a change after a gate was trimmed, such as a later gate moving onto a tree net that it shares. Release 1.2's layout lands within the tolerance at every corner. Its largest differences are +11.7 ps at SS (``u_line_store.u_row_state_gate``, which no move of the trim improved) and -6.4 ps at FF (``u_line_store.u_stage_first_gate``).
+
+Size of the build at sign-off
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The sign-off plants each fault in a copy of the project with its build. Past 3 GB the copy leaves out built files over 1 MB that neither the sign-off reads nor a fault names, which failed the reference run of a planted fault when one project held the builds of two releases (run rebuild-1). A full build of release 1.2 held 3.4 GB, 1.3 GB of it the flow's copy of every stage's database and 0.4 GB each of the ECO's databases of every mode and the extracted wires of the own checks. ``make signoff`` therefore runs ``make prune`` once the own checks and the hand-off are built: it removes those copies, keeps every target of the Makefile and the final database for a later metal change, writes the project's size to ``reports/project_size.txt`` and fails at 3 GB or more. The run record gives the size.
+
+Targets
+^^^^^^^
+
+.. table:: Targets of release 1.3
+
+   =======================  ==============  ==========  ===============================================
+   figure                   release 1.2     target      derivation
+   =======================  ==============  ==========  ===============================================
+   ``power_mw``             48.8            49.5        tied spares add leakage only; 0.7 mW is left
+                                                        for a tree and repair that differ with the
+                                                        placement
+   ``cell_area_um2``        7,675           7,850       the spares and ties take 99 um\ :sup:`2`;
+                                                        76 um\ :sup:`2` is left for repair
+   hold buffers             1,470           1,800       the bar of release 1.2; the hold census fails
+                                                        above it
+   ``die_area_um2``         27,287          27,287      release 1.2's outline, pins and LEF size
+   ``setup_slack_ns``       0.0432          0.025       as release 1.2
+   ``hold_slack_ns``        0.0055          0.008       the flow's hold margin, met at sign-off
+   =======================  ==============  ==========  ===============================================
+
+Every limit of the requirements holds as for release 1.2. The configuration carries the five sign-off figures as goals.

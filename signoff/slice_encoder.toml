@@ -157,14 +157,14 @@ macro_mw.fakeram7_64x28 = 0.555
 committed = "signoff/power_sources.toml"
 built = "build/slice_encoder/floorplan/power_sources.toml"
 
-# targets of release 1.2, derived in the specification's section Release 1.2
+# targets of release 1.3, derived in the specification's section Release 1.3
 [[goal]]
 figure = "power_mw"
-max = 50.0
+max = 49.5
 
 [[goal]]
 figure = "cell_area_um2"
-max = 7900
+max = 7850
 
 [[goal]]
 figure = "die_area_um2"
@@ -173,6 +173,10 @@ max = 27287
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
 
 # planted faults: each damages one input of one of the project's own checks, in
 # a copy of the project and its build, and that check must fail on it; the
