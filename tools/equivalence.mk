@@ -7,8 +7,17 @@ EQ_DIR ?= $(BUILD)/eqcheck/$(basename $(notdir $(EQ_NETLIST)))
 EQ_CLOCKS ?= clk tap_tck
 EQ_CONSTANTS ?= scan_en=0
 EQ_REMOVED_PORTS ?= scan_out
-EQ_WALL_S ?= 1800
 EQ_THREADS ?= 4
+
+# the whole run is stopped at EQ_WALL_S and fails as a time-out; a healthy run
+# of the routed netlist takes under two minutes, even beside another check
+EQ_WALL_S ?= 1800
+
+# the checker's own budget_wall_s stays at its default, above the wall limit,
+# because the checker admits its search for the register relation only where
+# that search fits a share of this budget: at 1800 s (already at 900 s on an
+# idle machine) a slowed run left the search out and ended with no relation found
+EQ_BUDGET_S ?= 7200
 
 # every threshold voltage that repair may leave in the netlist, and the macros
 EQ_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -27,10 +36,10 @@ equivalence:
 	$(PYTHON) tools/eqcheck.py --netlist $(EQ_NETLIST) --top $(DESIGN) --template tools/eqcheck.yaml \
 	  --out $(EQ_DIR) $(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) $(addprefix --lib ,$(EQ_LIBS)) \
 	  $(addprefix --clock ,$(EQ_CLOCKS)) $(addprefix --constant ,$(EQ_CONSTANTS)) \
-	  --wall $(EQ_WALL_S) --threads $(EQ_THREADS)
+	  --wall $(EQ_BUDGET_S) --threads $(EQ_THREADS)
 	@# the checker refuses a path through a link, and build/ is one
 	@cd "$$(realpath $(EQ_DIR))" && start=$$(date +%s); \
-	  $(EQ_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	  timeout --kill-after=30 $(EQ_WALL_S) $(EQ_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h "Verdict\|Found difference\|suspect" run.log | cut -c1-400; \
-	  echo "eqcheck $(EQ_NETLIST): exit $$status after $$(( $$(date +%s) - start )) s"; \
-	  exit $$status
+	  $(PYTHON) $(abspath tools/eqcheck_verdict.py) --report report.json --status $$status \
+	    --seconds $$(( $$(date +%s) - start )) --wall $(EQ_WALL_S) --netlist $(EQ_NETLIST)
