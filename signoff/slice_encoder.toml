@@ -237,7 +237,7 @@ needs = ["build/slice_encoder/route/final.v"]
 name = "tdo_inverted"
 patch = "tests/faults/tdo_inverted.patch"
 command = "make --no-print-directory equivalence EQ_NETLIST=build/slice_encoder/route/final.v"
-says = ": exit 1 after"
+says = "NOT EQUIVALENT, exit 1"
 needs = ["build/slice_encoder/route/final.v"]
 
 [[fault]]
