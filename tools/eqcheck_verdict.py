@@ -33,8 +33,10 @@ def main():
     if args.status == 0 and verdict == "EQUIVALENT":
         print(f"{head}: EQUIVALENT, exit 0 after {args.seconds} s")
         return 0
-    if args.status == 1:
-        print(f"{head}: NOT EQUIVALENT, exit 1 after {args.seconds} s")
+    # exit 1 counts as a difference only where the report names one, so that
+    # a crash with status 1 is never taken for a caught fault
+    if args.status == 1 and verdict == "NOT-EQUIVALENT":
+        print(f"{head}: NOT EQUIVALENT, exit 1 after {args.seconds} s ({why})")
         return 1
 
     # the checker ends a used-up budget as exit 2, the same code as an undecided proof
