@@ -342,6 +342,20 @@ proc first_buffers { gate } {
   return $buffers
 }
 
+# delay buffers that stand between a gate's clock pin and its tree net
+proc gate_delay_count { gate } {
+  set count 0
+  set net [[$gate findITerm CLK] getNet]
+  while { 1 } {
+    set driver [net_driver $net]
+    if { $driver eq "NULL" || ![string match clkbuf_gate_delay_* [$driver getName]] } {
+      return $count
+    }
+    incr count
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 # delay buffers between a gate's clock pin and its tree net, placed at the gate
 proc set_gate_delay { block gate count } {
   set pin [$gate findITerm CLK]
@@ -444,7 +458,7 @@ proc balance_rtl_gates { block estimate } {
       # data path branch 27 ps past the rest of the tree in a trial layout,
       # while a delay buffer ahead of the gate moves the branch as a whole
       set buffers [first_buffers $gate]
-      set choice [list 0 [lmap buffer $buffers { [$buffer getMaster] getName }]]
+      set choice [list [gate_delay_count $gate] [lmap buffer $buffers { [$buffer getMaster] getName }]]
       set weakest 0
       foreach buffer $buffers {
         set weakest [expr { max($weakest, [lsearch -exact $::env(CLOCK_BUFFERS) [[$buffer getMaster] getName]]) }]

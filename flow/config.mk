@@ -66,6 +66,13 @@ export SPARE_DENSE_AREA = 92 18 152 124
 export SPARE_MIX = AND2x2_ASAP7_75t_L 3 OR2x2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 \
   INVx1_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 1 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 \
   XOR2x1_ASAP7_75t_L 1 XNOR2x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 2
+# release 1.1's change (15 AND2 ahead of register inputs and a decode of 15
+# two-input gates and an inverter), with two registers, must be within reach
+# of every point; an AND of two flops is a NOR of their QN outputs
+export SPARE_CHANGE_REACH_UM = 50
+export SPARE_CHANGE = AND2x2_ASAP7_75t_L+NOR2x1_ASAP7_75t_L 15 \
+  AND2x2_ASAP7_75t_L+NOR2x1_ASAP7_75t_L+OR2x2_ASAP7_75t_L+NAND2x1_ASAP7_75t_L 30 \
+  INVx1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 2
 export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
 export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
 export SPARE_LIST = $(STAGE_DIR)/floorplan/spares.txt

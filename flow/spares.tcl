@@ -283,6 +283,49 @@ foreach sample $samples {
   }
 }
 
+# a change of the planned size must find its cells within reach of every
+# point: each entry of the plan is a set of masters and the count that the
+# spares of those masters within reach must reach together
+set change_reach [expr { $::env(SPARE_CHANGE_REACH_UM) * $::dbu }]
+set spare_points {}
+foreach inst [$block getInsts] {
+  if { [string match ${prefix}* [$inst getName]] } {
+    set box [$inst getBBox]
+    lappend spare_points [list [[$inst getMaster] getName] \
+      [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+}
+set short 0
+set first_short {}
+foreach sample $samples {
+  lassign $sample px py
+  array unset near
+  foreach item $spare_points {
+    lassign $item master_name x y
+    if { hypot($x - $px, $y - $py) <= $change_reach } {
+      incr near($master_name)
+    }
+  }
+  foreach { masters needed } $::env(SPARE_CHANGE) {
+    set found 0
+    foreach master_name [split $masters +] {
+      if { [info exists near($master_name)] } {
+        incr found $near($master_name)
+      }
+    }
+    if { $found < $needed } {
+      incr short
+      if { $first_short eq {} } {
+        set first_short [format "%s at %.1f %.1f um: %d of %d" $masters [expr { $px / $::dbu }] [expr { $py / $::dbu }] $found $needed]
+      }
+      break
+    }
+  }
+}
+if { $short > 0 } {
+  utl::error FLW 964 "spares: $short points lack the planned change within $::env(SPARE_CHANGE_REACH_UM) um, first $first_short"
+}
+
 # utilization on the frozen outline with the spares counted
 set spare_area 0.0
 foreach inst [$block getInsts] {
@@ -310,6 +353,7 @@ close $stream
 puts [format "spares: %d islands (%d with the double mix), %d spare cells and %d ties, %.1f um2" \
   $island $dense $cells [expr { 2 * $island }] $spare_area]
 puts [format "spares: every point of the standard-cell area within %.1f um of an island" [expr { $worst / $::dbu }]]
+puts [format "spares: a change of the planned size within %s um of every one of %d points" $::env(SPARE_CHANGE_REACH_UM) [llength $samples]]
 puts [format "spares: utilization %.2f%% with the spares" $utilization]
 foreach master_name [lsort [array names by_master]] {
   puts [format "spares: %-24s %d" $master_name $by_master($master_name)]
