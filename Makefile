@@ -242,11 +242,15 @@ CLOCK_REPORT := $(BUILD)/reports/clock_report.txt
 # the specification (section Release 1.2, Clock gate landing); TT is
 # judged against the wider of the two
 CLOCK_GATE_TOLERANCE ?= SS:20.5 FF:15.1
+# and how far behind the mean of a gate's registers its latest one may be, in
+# ps: the tree builder's skew target (-max_skew in the flow's CTS_ARGS)
+CLOCK_GATE_SPREAD ?= 40
 CLOCK_GATE_JUDGED ?= *
 
 # a setting of the flow as its make reads it, continued lines joined and $$ taken as $
 flow_setting = $(subst $$$$,$$,$(shell sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' flow/config.mk | sed -n 's/^export $(1) = //p'))
 CLOCK_GATE_ENV = FLOW_DIR=flow CLOCK_GATE_TOLERANCE='$(CLOCK_GATE_TOLERANCE)' CLOCK_GATE_JUDGED='$(CLOCK_GATE_JUDGED)' \
+  CLOCK_GATE_SPREAD='$(CLOCK_GATE_SPREAD)' \
   CLOCK_GATE_MASTERS='$(call flow_setting,CLOCK_GATE_MASTERS)' MACRO_CLOCK_GATES='$(call flow_setting,MACRO_CLOCK_GATES)' \
   CLOCK_DIVIDER_INSTANCE='$(call flow_setting,CLOCK_DIVIDER_INSTANCE)' CLOCK_GATE_AIMS='$(call flow_setting,CLOCK_GATE_AIMS)'
 

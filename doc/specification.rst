@@ -516,7 +516,13 @@ Release 1.1's change added 21 cells: a two-input AND ahead of each of 15 registe
 
 Islands stand on a square grid of 25 um pitch over the core. A grid point inside a macro or its halo moves to the nearest point of the standard-cell area within half a pitch, or is dropped, and islands are then added at the farthest point until every point of the standard-cell area (on a 2 um grid) is within 25 um of an island. Each island's cells are placed in the rows nearest its centre within 4 um of it, on free sites between the taps. The layout of release 1.3 has 33 islands: 780 spare cells and 66 tie cells, 99.0 um\ :sup:`2`, with every point of the standard-cell area within 19.3 um of an island. The spare cells are 1.6% of the placed standard cells. Counted at the floorplan, the spares take the utilization on the frozen outline from 52.98% to 53.37%, within the floorplan rule of 53 +- 1%.
 
-Every spare input is tied to its island's tie net, so that a metal change frees an input by cutting one wire, and every spare output is left unconnected. The spare registers are not on the scan chains, and their clock, data, scan input and scan enable are tied low. A metal change clocks a spare register from the nearest leaf net of the ungated ``clk`` tree (a net ``clkbuf_leaf_*_clk`` driven by a tree buffer that drives registers), cutting its clock tie. The hand-off's spare cell list names that net for each island, with its distance and the skew that the added branch costs.
+The islands are also sized for a change of release 1.1's size with two new registers: 15 gates that can form an AND of two flops (an AND2, or a NOR2 of their QN outputs), 30 two-input gates in all, an inverter and two registers. Within 25 um of a point there are two to four islands, which hold such a change at only 36% of the points, so the change takes its cells from the islands within 50 um, and the floorplan step fails unless every point of the standard-cell area has them within that reach (at 40 um, 269 of 4,457 points fall short, and the step fails). Doubling the islands to hold the change within 25 um would take the spare area to about 200 um\ :sup:`2` and the cell area past its target. A wire of 50 um adds about 30 ps at SS, which a register change of this kind affords (release 1.1's new path had over 300 ps of setup slack).
+
+Every spare input is tied to its island's tie net, so that a metal change frees an input by cutting one wire, and every spare output is left unconnected. The spare registers are not on the scan chains, and their clock, data, scan input and scan enable are tied low.
+
+A metal change clocks a spare register from a leaf net of the ``clk`` tree (the nets ``clknet_leaf_*_clk`` of the ungated tree, or a leaf behind the gate of the group that the register joins, with that group's enable), cutting its clock tie. The hand-off's spare cell list names each island's nearest ungated leaf with its distance and the skew that the added branch costs that leaf, between 0.2 and 8.8 ps. That skew is against the leaf's own registers. Hold and setup depend on the register that the spare register feeds or is fed by, whose clock can arrive up to 21 ps later at FF within 25 um of an island, so the change chooses the leaf by its arrival against those registers, puts an island's BUFx2 into a path that lacks hold, and is judged by the sign-off's timing on extracted wires at both corners.
+
+A metal change clears dont_touch on the spare cells that it uses and on their tie nets before it edits them, since the database refuses to connect or disconnect a pin of a dont_touch cell or net, and sets it again on the tie nets and the unused cells once the edit is made. It runs no step that places or sizes a cell, which the frozen check of the base layers judges. A spare register taken into use joins the nearest chain of its clock (scan input from a neighbour, scan enable on ``scan_en``), which keeps the chains within 8 flops of each other, and the change writes the chain order file again and runs the chain shift. Otherwise scan can neither load nor read the new register.
 
 All spare cells and their tie nets are named with the prefix ``spare_`` (``spare_i07_sdfhx1_1``, ``spare_i07_tielo``, ``spare_i07_tie_low``), are created after the power grid and before global placement, are placed FIRM, and every cell but the registers and both tie nets are marked dont_touch. The tree builder stops on a dont_touch register, so the spare registers are left free, and no step reaches them since their only nets are the dont_touch tie nets. The steps of the flow that could move, size, buffer or remove a spare cell, and what stops each, are listed below.
 
@@ -551,7 +557,7 @@ Clock tree with spare islands
 
 The spare islands change the placement, and with it the tree that the tree builder makes. In the first layout with spares, ``clk`` reached 286.9 to 356.5 ps at SS against 287.8 to 329.0 ps in release 1.2, past the limit of 350 ps, and the hold buffers rose from 1,470 to 2,035. The late branch was the data path gate's: the line store's block stages at 347 to 356 ps and the block former at 342 to 345 ps. Two things of the trim made it. The data path branch came out of the tree builder 14.8 ps early at SS, and the trim brought its mean to the aim by making the buffer behind the gate a BUFx8 at a fanout of 12, whose slow edge slowed the far leaves most (a BUFx4 stage behind it took 62.7 ps). The gates trimmed later in the same pass then moved the line store's branches by up to 25 ps after their own trim, as the clock gate landing check showed (section Clock gate landing).
 
-The trim therefore never makes a buffer behind a gate weaker than the tree builder left it, so a branch is delayed only by delay buffers ahead of its gate, which move it as a whole, and it runs a second pass over every gate once the first pass is legalized. With both, ``clk`` is at 287.1 to 323.7 ps at SS with 36.6 ps of skew in a trial layout, below release 1.2's 329.0 ps and 41.2 ps, and the hold buffers fall to 1,597. The release's figures are given in its run record.
+The trim therefore never makes a buffer behind a gate weaker than the tree builder left it, so a branch is delayed only by delay buffers ahead of its gate, which move it as a whole, and it runs a second pass over every gate once the first pass is legalized. The second pass starts from the delay buffers that the first left and keeps them unless a trial beats them. With both, ``clk`` is at 287.1 to 323.7 ps at SS with 36.6 ps of skew in a trial layout, below release 1.2's 329.0 ps and 41.2 ps, and the hold buffers fall to 1,597. The release's figures are given in its run record.
 
 Clock gate landing
 ^^^^^^^^^^^^^^^^^^
@@ -569,6 +575,8 @@ The tolerance adds two terms, both measured on release 1.2's layout. The trim ad
    SS      25.2            12.6                 7.9                          20.5
    FF      13.8            6.9                  8.2                          15.1
    ======  ==============  ===================  ===========================  =========
+
+A mean on its aim can hide late far leaves, as in the first layout with spares, so the report also fails a gate whose latest register lies more than 40 ps, the tree builder's skew target, after the mean of that gate's registers. In the first layout with spares (commit f20e495, built again for this) the data path gate's latest register lay 44.1 ps after that mean at SS and the report failed, and in the layout of the trim's two passes 26.9 ps.
 
 The trim does not aim at TT. Every branch of release 1.2 lands at TT between its landings at SS and FF, so TT is judged against the wider of the two tolerances, 20.5 ps, and a failure there means that a branch does not track between the corners. The tolerance does not cover a branch that the trim cannot reach, because its delay buffers only add delay and no nearby tree net may be earlier, nor a change after a gate was trimmed, such as a later gate moving onto a tree net that it shares. Release 1.2's layout lands within the tolerance at every corner. Its largest differences are +11.7 ps at SS (``u_line_store.u_row_state_gate``, which no move of the trim improved) and -6.4 ps at FF (``u_line_store.u_stage_first_gate``).
 

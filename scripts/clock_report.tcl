@@ -123,6 +123,15 @@ proc mean_arrival_of { pins } {
   return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
 }
 
+proc latest_arrival_of { pins } {
+  return [tcl::mathfunc::max {*}[lsearch -all -inline -not [lmap pin $pins { launch_arrival $pin }] {}]]
+}
+
+# a branch whose mean is on its aim can still hold far leaves late: the
+# latest register behind a gate may lie no more than the tree builder's skew
+# target after the mean of that gate's registers
+set spread_limit $::env(CLOCK_GATE_SPREAD)
+
 # the trim aims at SS and FF alone; at another corner a branch lands between
 # the two, so it takes the wider tolerance
 set tolerances {}
@@ -177,6 +186,7 @@ foreach { root members } [gates_by_root $block $gates] {
     set offset [expr { $mean - $reference_mean }]
     set aim [gate_aim $gate]
     set difference [expr { $offset - $aim }]
+    set spread [expr { [latest_arrival_of $sinks] - $mean }]
     set judged 0
     foreach pattern $::env(CLOCK_GATE_JUDGED) {
       if { [string match $pattern [$gate getName]] } {
@@ -185,18 +195,19 @@ foreach { root members } [gates_by_root $block $gates] {
     }
     if { !$judged } {
       set verdict "not judged"
-    } elseif { abs($difference) <= $tolerance } {
+    } elseif { abs($difference) <= $tolerance && $spread <= $spread_limit } {
       set verdict PASS
     } else {
       set verdict FAIL
       incr off_aim
     }
-    puts $stream [format "%-5s gate   %-38s sinks %5d  offset %+6.1f  aim %+5.1f  off %+6.1f ps  within %s %s" $::env(CORNER) \
-      $name [llength $sinks] $offset $aim $difference $tolerance $verdict]
+    puts $stream [format "%-5s gate   %-38s sinks %5d  offset %+6.1f  aim %+5.1f  off %+6.1f ps  within %s  latest %+5.1f within %s %s" \
+      $::env(CORNER) $name [llength $sinks] $offset $aim $difference $tolerance $spread $spread_limit $verdict]
   }
 }
 if { $off_aim > 0 } {
-  puts $stream [format "FAIL clock gate aims at %s: %d off by more than %s ps or not measured" $::env(CORNER) $off_aim $tolerance]
+  puts $stream [format "FAIL clock gate aims at %s: %d off by more than %s ps, with a register more than %s ps late, or not measured" \
+    $::env(CORNER) $off_aim $tolerance $spread_limit]
   incr failed
 }
 
