@@ -157,18 +157,21 @@ ECO_MODES ?= func capture shift bist
 ECO_SETUP_MARGIN ?= 25
 ECO_HOLD_MARGIN ?= 8
 ECO_THREADS ?= $(NUM_CORES)
+# parasitics are extracted by openroad, the extractor of the sign-off timing
+ECO_EXTRACTOR ?= openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 ECO_FILL_CELLS := $(foreach vt,L SL R,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
-ECO_ENV = $(TIMING_ENV) SLOW_LIBS='$(call corner_libs,SS)' FAST_LIBS='$(call corner_libs,FF)' ECO_DIR=$(ECO_DIR) \
+ECO_ENV = $(TIMING_ENV) SLOW_LIBS='$(call corner_libs,SS)' TYPICAL_LIBS='$(call corner_libs,TT)' FAST_LIBS='$(call corner_libs,FF)' \
+  ECO_DIR=$(ECO_DIR) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_REPAIR_ARGS='$(ECO_HOLD_REPAIR_ARGS)' \
-  ECO_THREADS=$(ECO_THREADS) \
+  ECO_THREADS=$(ECO_THREADS) EXTRACTOR='$(ECO_EXTRACTOR)' \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.25 \
   FILL_CELLS='$(ECO_FILL_CELLS)' DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/inputs.sha256 FORCE
-	$(call stamp,$(ROUTE_DIR)/inputs.sha256 flow/eco.tcl flow/sdc_exceptions.tcl $(foreach mode,$(ECO_MODES),constraints/$(mode).sdc),$(ECO_MODES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_REPAIR_ARGS) $(ECO_THREADS))
+	$(call stamp,$(ROUTE_DIR)/inputs.sha256 flow/eco.tcl flow/extract.tcl flow/sdc_exceptions.tcl $(foreach mode,$(ECO_MODES),constraints/$(mode).sdc),$(ECO_MODES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_REPAIR_ARGS) $(ECO_THREADS))
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256 $(ROUTE_DIR)/routed.odb
-	@rm -f $(ECO_DIR)/*.txt $(ECO_DIR)/*.odb $(ECO_DIR)/*.spef $(ECO_DIR)/*.rpt $(ECO_DIR)/*.log
+	@rm -f $(ECO_DIR)/*.txt $(ECO_DIR)/*.odb $(ECO_DIR)/*.spef $(ECO_DIR)/*.def $(ECO_DIR)/*.rpt $(ECO_DIR)/*.log
 	@start=$$(date +%s); input=$(ROUTE_DIR)/routed.odb; \
 	for mode in $(ECO_MODES); do \
 	  $(ECO_ENV) ECO_MODE=$$mode MODE_SDC=constraints/$$mode.sdc ECO_IN=$$input ECO_OUT=$(ECO_DIR)/$$mode.odb \

@@ -7,49 +7,101 @@ proc say { text } {
 }
 
 set_thread_count $::env(ECO_THREADS)
-define_corners slow fast
+# hold is judged at TT too: a path can lie closest to the margin there
+define_corners slow typical fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
+}
+foreach lib $::env(TYPICAL_LIBS) {
+  read_liberty -corner typical $lib
 }
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
+source $::env(LAYER_RC)
+
+# parasitics from the extractor that sign-off runs, on a DEF of the block: the
+# router's own extraction reads about 10% more wire capacitance, and hold at FF
+# up to 2.6 ps better than sign-off
+proc extract_and_read { name } {
+  set def $::dir/$::mode.$name.def
+  set spef $::dir/$::mode.$name.spef
+  write_def $def
+  set cuts {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if { [$layer getType] eq "CUT" } {
+      lappend cuts [$layer getName] [$layer getResistance]
+    }
+  }
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(CUT_RESISTANCE) $cuts
+  exec {*}$::env(EXTRACTOR) flow/extract.tcl > $::dir/$::mode.$name.extract.log 2>@1
+  file delete $def
+  read_spef $spef
+
+  # a driver that the file misses would keep its estimate without a warning;
+  # only drivers without a load (unused inputs, adder carry outputs) may do so
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if { ![regexp {Found \d+ unannotated drivers} $annotation] } {
+    utl::error FLW 982 "no parasitic annotation report after reading $spef"
+  }
+  set missing {}
+  foreach line [lrange [split $annotation "\n"] 1 end] {
+    set name [string trim $line]
+    if { $name eq "" || [string match "Found *" $name] } {
+      continue
+    }
+    set term [$::block findBTerm $name]
+    if { $term eq "NULL" } {
+      set term [$::block findITerm $name]
+    }
+    if { $term eq "NULL" } {
+      lappend missing $name
+      continue
+    }
+    set net [$term getNet]
+    if { $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      lappend missing $name
+    }
+  }
+  if { [llength $missing] > 0 } {
+    utl::error FLW 983 "[llength $missing] loaded drivers without parasitics in $spef, first [lindex $missing 0]"
+  }
+}
+
+# the port budgets count from clock arrivals on extracted wires, and the SPEF is
+# read again after the constraints set the output loads
+extract_and_read before
 
 # mode constraints
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 source flow/sdc_exceptions.tcl
-source $::env(LAYER_RC)
 set_dont_use $::env(DONT_USE_CELLS)
-
-# the timer takes extracted parasitics only through a SPEF file
-proc extract_and_read { name } {
-  set spef $::dir/$::mode.$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
-}
+read_spef $::dir/$::mode.before.spef
 
 proc slacks { } {
   return [list [worst_slack -max -corner slow] [worst_slack -max -corner fast] \
-            [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+            [worst_slack -min -corner slow] [worst_slack -min -corner typical] [worst_slack -min -corner fast]]
 }
 
 proc report_slacks { label values } {
-  lassign $values setup_slow setup_fast hold_slow hold_fast
-  say [format "%-6s %-8s setup %7.1f ps (slow) %7.1f ps (fast)  hold %7.1f ps (slow) %7.1f ps (fast)" \
-         $::mode $label $setup_slow $setup_fast $hold_slow $hold_fast]
+  lassign $values setup_slow setup_fast hold_slow hold_typical hold_fast
+  say [format "%-6s %-8s setup %7.1f ps (slow) %7.1f ps (fast)  hold %7.1f ps (slow) %7.1f ps (typical) %7.1f ps (fast)" \
+         $::mode $label $setup_slow $setup_fast $hold_slow $hold_typical $hold_fast]
 }
 
-extract_and_read before
 set before [slacks]
 report_slacks before $before
-lassign $before setup_slow setup_fast hold_slow hold_fast
+lassign $before setup_slow setup_fast hold_slow hold_typical hold_fast
 set setup_worst [expr { min($setup_slow, $setup_fast) }]
-set hold_worst [expr { min($hold_slow, $hold_fast) }]
+set hold_worst [expr { min($hold_slow, $hold_typical, $hold_fast) }]
 set setup_miss [expr { $setup_worst < $::env(ECO_SETUP_MARGIN) }]
 set hold_miss [expr { $hold_worst < $::env(ECO_HOLD_MARGIN) }]
 
