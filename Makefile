@@ -154,8 +154,11 @@ ECO_MODES ?= func capture shift bist
 # resizing a few cells. Hold takes the flow's own 8 ps margin again on
 # extracted wires: the global-route stage pads only the ends under it on its
 # estimates, and a few crossings into clk_reg lose up to 20 ps once extracted.
+# On the sign-off's parasitics the ECO's worst hold still read up to 0.6 ps
+# above sign-off's (a clk to clk_reg path at FF with spare islands), so the
+# ECO pads 1 ps past the margin that sign-off must meet.
 ECO_SETUP_MARGIN ?= 25
-ECO_HOLD_MARGIN ?= 8
+ECO_HOLD_MARGIN ?= 9
 ECO_THREADS ?= $(NUM_CORES)
 # parasitics are extracted by openroad, the extractor of the sign-off timing
 ECO_EXTRACTOR ?= openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
