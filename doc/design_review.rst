@@ -210,3 +210,58 @@ The plan of release 1.2 (specification, section Release 1.2) was given to one fr
      - The 25 ps setup goal had no measured basis, and synthesis estimated 18 ps on the requantization path into the packer's early codes.
      - Measured on the layouts: the ECO stage read 38.7 ps at SS in every functional mode on the final trial.
      - The goal ``setup_slack_ns`` in the sign-off configuration.
+
+Release 1.3
+-----------
+
+The plan of release 1.3 (specification, section Release 1.3) was reviewed against the requirements, the specification and the flow's scripts, on a build with spare cells. The review ran the spare check, the hand-off's spare list, the clock report at SS, TT and FF and the equivalence proof on that build's final layout. It timed the clock arrivals around every island at SS and FF on extracted wires, counted the spare cells within 25 um of every point of the standard-cell area on a 2 um grid, and ran the clock gate trim once more on the clock tree database. It found the cases below. It found these sound: the flow steps that could move, size or remove a spare cell (the final layout holds all 780 spare cells and 66 ties as listed), the chains with their stitch, reorder, rule and order file, the tie nets (40 or 80 loads on a TIELOx1, which neither the Liberty views nor the constraints limit, and too short for an antenna violation), the equivalence proof with the 78 spare registers (EQUIVALENT in 38 s), and the prune before the sign-off. The prune removes no file that a planted fault, the sign-off or the signed hand-off reads, and its count follows the build link and counts disk blocks, which lie above the byte count that the sign-off compares with 3 GiB.
+
+.. list-table:: Review cases of release 1.3
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G10
+     - high
+     - A change of release 1.1's size at the ``peak_fullness`` flops (15 AND2 and a decode of about 14 two-input gates once its AND5, AND3 and OR4 are split) finds two islands within 25 um, ``i28`` and ``i29``. They hold 6 AND2, 2 AO22, 4 NAND2 and 4 inverters. Over the standard-cell area only 16% of the points have 15 AND2 within 25 um (35% counting the AO22), and 310 of 4,457 points have a single island within reach. The mix is derived for one island, not for the islands within reach.
+     - The floorplan step counts the spare cells of each type within reach of every point of the standard-cell area and fails below the planned change: 15 gates that can form an AND of two flops, 30 two-input gates in all, an inverter and two registers. Holding that change within 25 um would take about twice the spare area and the cell area past its target, so the reach is 50 um, and every island still holds the whole mix within 25 um of every point (specification, section Release 1.3, Spare cells).
+     - The floorplan step (``flow/spares.tcl``), which passes at 50 um and fails at 40 um (269 of 4,457 points short).
+   * - G11
+     - medium
+     - The hand-off's spare list gives each island's nearest ungated ``clk`` leaf with an added skew of 0.2 to 8.8 ps against that leaf's own registers, but hold depends on the partner register. At FF the registers within 25 um of island ``i15`` arrive up to 21 ps after its leaf (170.6 against 191.6 ps). A spare register on that leaf that feeds one of them directly or through one gate misses hold, because an SDFHx1 takes about 30 ps from clock to QN and the capture needs about 7 ps of hold time, 8 ps of uncertainty and the derate on the clock path that they do not share. The nearest leaf of islands ``i00``, ``i04``, ``i27`` and ``i31`` is 35 to 38 um away, past the reach, and over the data path the nearest ungated leaf is up to 22 um away (``i17``), while most registers there sit behind the data path gate. The specification also names the leaf nets ``clkbuf_leaf_*_clk``, which are the buffers' names, where the nets are ``clknet_leaf_*_clk``.
+     - The specification has a metal change choose the leaf by its arrival against the partner register, allows a leaf behind the gate of the group that a spare register joins, with that group's enable, and has the change judged by the sign-off's timing on extracted wires at both corners, with an island's BUFx2 as hold delay. The leaf nets are named ``clknet_leaf_*_clk``. The spare list still gives the nearest leaf and its added skew only, not the leaf's arrival against the registers around the island.
+     - The sign-off of a metal change. The arrivals in the spare list are not covered.
+   * - G12
+     - medium
+     - A metal change stops at its first edit. On the floorplan database the router refuses to disconnect or connect any pin of a dont_touch spare cell (ODB-0369, ODB-0370) and any pin on a dont_touch tie net, the spare register's clock included (ODB-0372). The specification says only that a change cuts one wire. Once a tie net is cleared, its other 39 or 79 spare inputs are open to any repair that the change runs.
+     - The specification gives the rules for a metal change: clear dont_touch on the cells used and on their tie net, make the connections, set dont_touch again on the tie net and the unused cells, and run no step that places or sizes a cell, which the frozen check of the base layers judges.
+     - The frozen check of a metal change's sign-off. No change has been made yet.
+   * - G13
+     - low
+     - A spare register taken into use stays off the chains with its scan enable and scan input tied low, so the block gains a register that scan can neither load nor read. The chain rule, the chain file and the shift simulation all still pass.
+     - The specification has the change stitch the register into the nearest chain of its clock (``SI`` from a neighbour, ``SE`` on ``scan_en``), which keeps the chains within 8 flops, write the chain file again and run the chain shift.
+     - The chain rule of the floorplan check and the chain shift on the changed netlist. No change has been made yet.
+   * - G14
+     - medium
+     - The goal ``hold_slack_ns`` of 8 ps is judged at sign-off, but the ECO stage pads hold to 8 ps on its own extraction, and this build's ECO ends at 8.2 ps at FF. In release 1.2 the sign-off read 5.5 ps from ``u_reg_block.cfg_flat_thresh[7]`` into ``u_pixel_input.pend_flat_thresh[7]`` in shift and capture, where the flow read 8.1 ps (run signoff-13), so the goal misses by about 2.6 ps. When the review ended, neither the ECO script nor its settings had changed, and the specification said nothing about the gap.
+     - The ECO stage times each mode on parasitics from the extractor that the sign-off runs, read before the constraints as the sign-off reads them, and judges hold at TT too. On release 1.2's routed database the flow and the sign-off then agree within 0.05 ps at FF in every mode. With spare islands a gap of up to 0.6 ps remained on a ``clk`` to ``clk_reg`` path, so the ECO pads to 9 ps (specification, section Release 1.3, Hold at sign-off).
+     - The sign-off goal ``hold_slack_ns`` in the release run, and its record of the flow's and the sign-off's worst hold in every mode.
+   * - G15
+     - medium
+     - The clock gate landing check judges a branch by its mean alone. By the specification's own account (section Clock tree with spare islands), the data path branch of the first layout with spares had its mean on the aim while its far leaves reached 347 to 356 ps, so that branch passes the landing check, and a like branch under 350 ps passes every check. The tolerance takes the trim's step and the change from estimated to extracted wires, but not the change after the trim. In this build that change moved ``u_flatness.u_threshold_gate`` by 12.5 ps at SS (G16), and it lands 1.9 ps inside 20.5 ps.
+     - The clock report also fails a gate whose latest register lies more than the tree builder's 40 ps skew target after the mean of its registers. The first layout with spares fails it at SS (+44.1 ps behind the data path gate). The drift after the trim is not a term of the tolerance, which stays derived from release 1.2's layout.
+     - ``make clock-report`` and the planted fault ``gate_off_aim``. The first layout with spares, built again from its commit, fails the new rule.
+   * - G16
+     - medium
+     - After its second pass the trim left ``u_flatness.u_threshold_gate`` at +7.9 ps at SS with one delay buffer. The timing repair and legalization after the trim took it to +20.4 ps on the tree stage's database and +18.6 ps extracted, and nothing measures a gate again before the clock report at sign-off. In each pass the default choice is also no delay buffer, so in the second pass a gate whose first pass added delay buffers keeps them only if a trial beats its start. Otherwise it lands a whole buffer early (18.7 to 25.2 ps at SS). In this build the first pass added none. ``clk`` reaches 323.7 ps at SS.
+     - The second pass starts from the gate's own delay buffers and keeps them unless a trial beats them. The tree stage does not measure the gates again after its repair. The clock report at sign-off judges the final layout.
+     - ``make clock-report`` in ``make signoff``. A measurement at the tree stage is not made.
+   * - G17
+     - low
+     - A proof that passes the wall limit of 1,800 s fails as TIME-OUT, and the checker's own budget of 7,200 s no longer cuts its search for the register relation. A slowed proof still holds ``make signoff`` for up to 30.5 minutes before it fails. The verdict script also reports any exit 1 as NOT EQUIVALENT without reading the verdict, so the planted fault ``tdo_inverted`` would count an exit 1 whose report gives another verdict as a catch.
+     - Exit 1 counts as NOT EQUIVALENT only when the report gives that verdict, and any other exit 1 fails as a run that did not decide.
+     - ``make equivalence`` and the planted fault ``tdo_inverted``.

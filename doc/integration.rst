@@ -7,6 +7,25 @@ Every figure of the delivered layout below comes from run signoff-7 and from the
 
 Release 1.1 is release 1.0 with one register change: a write clears ``PEAK_FULLNESS`` (interface document, section Clearing PEAK_FULLNESS). It was made as an ECO on the routed database of release 1.0, which added 21 cells and routed 51 nets again, and moved no cell, pin or clock tree cell and no wire on M7 to M9. Its LEF abstract and its chain order file are those of release 1.0, byte for byte, and the clock insertion, skew, port budgets, drop and test procedures below hold for it unchanged (run peak-clear-1). Its GDS, netlist, SPEF, timing models and constraints are its own, built by ``make signoff`` from the ECO's database into ``build/peak_clear/handoff`` and read back as those of release 1.0.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's function, RTL, ports, register map, modes and test procedures in a full build that carries spare cells in its base layers, so that a later function change can be made in metal alone. For the chip it changes no outline, no pin, no bump and no LEF macro size: the die, the core, every pin's edge, layer and position, and the 12 bump positions are those of release 1.2. The LEF abstract is built from the new layout, and the GDS, netlist, SPEF, constraints and timing models are new. The hand-off gains the spare cell list, ``slice_encoder.spares.csv``, with every spare cell's island and location and each island's nearest leaf of the ``clk`` tree.
+
+.. table:: What changes for the chip in release 1.3
+
+   ==========================  ==========================================  ==========================================
+   item                        release 1.2                                 release 1.3
+   ==========================  ==========================================  ==========================================
+   die, core, pins, bumps      180.468 x 151.200 um, as listed below       the same
+   spare cells                 none                                        780 in 33 islands with 66 tie cells
+   ``clk`` insertion at SS     288 to 329 ps, skew 41.2 ps                 287 to 324 ps, skew 36.6 ps
+   ``clk`` insertion at FF     166 to 193 ps                               160 to 192 ps
+   register clock at SS        374 to 379 ps                               395 to 402 ps
+   ==========================  ==========================================  ==========================================
+
+The register clock arrives about 22 ps later at SS than in release 1.2, within its limit of 420 ps. A metal change that uses the spare cells keeps every pin and the outline, and its own hand-off gives the new timing views. The chip's placement, pin connections and bump landing are taken from the LEF abstract of release 1.3.
+
 Release 1.2
 -----------
 
@@ -135,6 +154,8 @@ Hand-off views
                           as sign-off times it                                 project's SDC in every mode at every corner
    Liberty models         port slacks against flat timing at each corner       worst difference -16.1 ps (SS), -11.4 ps (TT),
                                                                                -8.6 ps (FF), never over +0.1 ps
+   spare cell list        compared with the floorplan's list of spare cells    one row for every spare cell and tie, each
+                                                                               island with its nearest ``clk`` leaf
    =====================  ===================================================  ===============================================
 
 The abstract obstructs M1 to M7 over the whole block. Each read-back check runs once more in every hand-off on a damaged copy of its input and must fail on it.

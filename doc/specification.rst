@@ -559,6 +559,13 @@ The spare islands change the placement, and with it the tree that the tree build
 
 The trim therefore never makes a buffer behind a gate weaker than the tree builder left it, so a branch is delayed only by delay buffers ahead of its gate, which move it as a whole, and it runs a second pass over every gate once the first pass is legalized. The second pass starts from the delay buffers that the first left and keeps them unless a trial beats them. With both, ``clk`` is at 287.1 to 323.7 ps at SS with 36.6 ps of skew in a trial layout, below release 1.2's 329.0 ps and 41.2 ps, and the hold buffers fall to 1,597. The release's figures are given in its run record.
 
+Hold at sign-off
+^^^^^^^^^^^^^^^^
+
+Release 1.2's sign-off read its worst hold at FF as +5.5 ps in shift and capture, from ``u_reg_block.cfg_flat_thresh[7]`` on ``clk_reg`` into ``u_pixel_input.pend_flat_thresh[7]`` behind the pending configuration's gate, where the ECO stage read +8.1 ps and so left the path. The cause is the parasitics. The ECO stage extracted with the router's own extractor, which reads about 10% more wire capacitance than openroad's extraction that the sign-off runs (54.9 against 60.2 pF in total at FF, a per-net median of 0.87). On the extra capacitance the launch side of that path, the eight delay buffers behind the clock mux and the ``clk_reg`` tree, gained 1.8 ps, and the capture side 0.9 ps. With the sign-off's parasitics the router's timer read +5.6 ps on the same database. The gate's clock arc with its test enable held (the router's timer times those registers with the stock libraries, and the shift-mode endpoints are those of the sign-off) and the divided clock's latency with both corners loaded (no worst slack moved) were ruled out.
+
+The ECO stage therefore writes a DEF of the block in each mode, extracts it with openroad under the platform's rules and the session's via resistances, and reads that SPEF before the constraints, as the sign-off does, so that the port budgets count from extracted clock arrivals. It fails if a loaded driver is left without parasitics. It also judges hold at TT, since a path can come closest to the margin there. On release 1.2's routed database the stage then added 59 cells in func and capture, and the sign-off read +8.14 ps at FF in every mode where the flow read +8.1 ps. On the first layout of release 1.3 with these parasitics the flow's worst hold at FF still read up to 0.6 ps above the sign-off's (+8.2 against +7.6 ps in func, on a path from ``u_rate_control.table_rdata[1]`` on ``clk`` into ``u_reg_block.s_axi_rdata[1]`` on ``clk_reg``), so the ECO stage pads hold to 9 ps, 1 ps past the margin that the sign-off must meet. The other stages keep the router's extraction.
+
 Clock gate landing
 ^^^^^^^^^^^^^^^^^^
 
