@@ -1,15 +1,15 @@
 name,figure,value
 slice_encoder,bench_cycles_per_block,8
-slice_encoder,cell_area_um2,7674.72
+slice_encoder,cell_area_um2,7802.95
 slice_encoder,core_area_um2,25872.6
 slice_encoder,die_area_um2,27286.8
 slice_encoder,excepted_endpoints,3404
 slice_encoder,exceptions,58
-slice_encoder,hold_slack_ns,0.005457
+slice_encoder,hold_slack_ns,0.008593
 slice_encoder,max_delays_ns,9
 slice_encoder,period_ns,1
-slice_encoder,power_mw,48.8186
-slice_encoder,setup_slack_ns,0.043229
+slice_encoder,power_mw,48.8597
+slice_encoder,setup_slack_ns,0.059018
 slice_encoder,synth_cells,46926
 slice_encoder,timed_endpoints,86821
-slice_encoder,wire_length_um,345504
+slice_encoder,wire_length_um,345460
