@@ -514,7 +514,7 @@ Release 1.1's change added 21 cells: a two-input AND ahead of each of 15 registe
    ``TIEHIx1``       1      ties the inputs of the inverters and buffers
    ================  =====  ============================================
 
-Islands stand on a square grid of 25 um pitch over the core. A grid point inside a macro or its halo moves to the nearest point of the standard-cell area within half a pitch, or is dropped, and islands are then added at the farthest point until every point of the standard-cell area (on a 2 um grid) is within 25 um of an island. Each island's cells are placed in the rows nearest its centre within 4 um of it, on free sites between the taps. The layout of release 1.3 has 33 islands: 780 spare cells and 66 tie cells, 99.0 um\ :sup:`2`, with every point of the standard-cell area within 19.3 um of an island. The spare cells are 1.6% of the placed standard cells. Counted at the floorplan, the spares take the utilization on the frozen outline from 52.98% to 53.37%, within the floorplan rule of 53 +- 1%.
+Islands stand on a square grid of 25 um pitch over the core. A grid point inside a macro or its halo moves to the nearest point of the standard-cell area within half a pitch, or is dropped, and islands are then added at the farthest point until every point of the standard-cell area (on a 2 um grid) is within 25 um of an island. Each island's cells are placed in the rows nearest its centre within 4 um of it, on free sites between the taps. The layout of release 1.3 has 33 islands: 780 spare cells and 66 tie cells, 99.0 um\ :sup:`2`, with every point of the standard-cell area within 19.3 um of an island. The spare cells are 1.5% of the 50,853 placed standard cells (run signoff-15). Counted at the floorplan, the spares take the utilization on the frozen outline from 52.98% to 53.37%, within the floorplan rule of 53 +- 1%.
 
 The islands are also sized for a change of release 1.1's size with two new registers: 15 gates that can form an AND of two flops (an AND2, or a NOR2 of their QN outputs), 30 two-input gates in all, an inverter and two registers. Within 25 um of a point there are two to four islands, which hold such a change at only 36% of the points, so the change takes its cells from the islands within 50 um, and the floorplan step fails unless every point of the standard-cell area has them within that reach (at 40 um, 269 of 4,457 points fall short, and the step fails). Doubling the islands to hold the change within 25 um would take the spare area to about 200 um\ :sup:`2` and the cell area past its target. A wire of 50 um adds about 30 ps at SS, which a register change of this kind affords (release 1.1's new path had over 300 ps of setup slack).
 
