@@ -347,3 +347,6 @@ include scripts/power_breakdown.mk
 
 # clock gates against their model under the bench
 include tests/gate_activity/gate_activity.mk
+
+# release 1.4, the metal-only ECO pairs_dropped
+include eco/pairs_dropped.mk
