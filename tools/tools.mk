@@ -41,3 +41,7 @@ HOLD_CENSUS_LOG_FLAGS = --noise-message RSZ-9970
 # the router's messages that count hold endpoints and inserted hold buffers in
 # its stage logs, which the hold trace reads
 HOLD_TRACE_LOG_FLAGS = --found-message RSZ-0046 --inserted-message RSZ-0032
+
+# the metal-only ECO holds the nets that it routes again to its layers through
+# the router's own command, kept in this hook
+NET_LAYERS_HOOK ?= tools/net_layers.tcl
