@@ -173,9 +173,9 @@ Register map
    0x00C            ``SLICE_ROWS``          RW      0x0000_07FF      bits 10:0 block rows of a slice minus 1
    0x010            ``INIT_FULLNESS``       RW      0x0000_2000      bits 14:0 initial fullness of a slice in bits
    0x014            ``FLAT_THRESH``         RW      0x0002_0202      bits 7:0 Y, 15:8 Co, 23:16 Cg
-   0x018            ``IRQ_ENABLE``          RW      0x0000_0000      bits 2:0, one for each bit of ``IRQ_STATUS``
+   0x018            ``IRQ_ENABLE``          RW      0x0000_0000      bits 3:0, one for each bit of ``IRQ_STATUS``
    0x01C            ``IRQ_STATUS``          RW1C    0x0000_0000      bit 0 ``slice_done``, bit 1 ``start_error``,
-                                                                     bit 2 ``table_error``
+                                                                     bit 2 ``table_error``, bit 3 ``pairs_dropped``
    0x020            ``SLICE_COUNT``         RO      0x0000_0000      slices completed
    0x024            ``RAW_BLOCKS``          RO      0x0000_0000      blocks coded raw
    0x028            ``FLAT_BLOCKS``         RO      0x0000_0000      blocks found flat
@@ -187,7 +187,7 @@ Register map
 
 Bits that are not listed read as 0, and writes to them are ignored. ``wstrb`` acts on each byte of the RW registers. Writes to RO registers are ignored and get OKAY. Any write to a WC register gets OKAY and clears it, whatever ``wdata`` and ``wstrb`` hold. A read of any other address returns 0 with SLVERR, and a write to it is ignored with SLVERR.
 
-In ``IRQ_STATUS``, ``slice_done`` is set when the word with ``enc_last`` is transferred, ``start_error`` when a pair with the slice-start mark arrives inside a slice, and ``table_error`` when a rate-table write is refused. Writing 1 to a bit clears it.
+In ``IRQ_STATUS``, ``slice_done`` is set when the word with ``enc_last`` is transferred, ``start_error`` when a pair with the slice-start mark arrives inside a slice, ``table_error`` when a rate-table write is refused, and ``pairs_dropped`` when ``DROPPED_PAIRS`` counts a dropped pair. Writing 1 to a bit with ``wstrb[0]`` set clears it. A bit that is set and cleared on the same ``clk_reg`` edge stays set. ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared by the register reset and keep their values through ``rst_n``. In releases 1.0 to 1.3 bit 3 of both registers reads 0 and a write to it is ignored.
 
 The counters are 32 bits wide, wrap at 2\ :sup:`32` and are cleared by the register reset. ``STATUS`` shows the state of the encoder and has no reset value of its own.
 
@@ -233,6 +233,17 @@ A block is recorded some time after the acceptance of its last pair and before t
 The read returns the highest F_m of the blocks that count, or 0 if none counts, or F_m of a free block that is higher. The first cycle of a core reset acts as a clear, and a read with no clear or core reset before it follows the same rule from the core reset. While the encoder is stopped no block is in flight, so a read has exactly one value. A block recorded on the read's own edge is free, because the zero-delay simulation of the RTL gives it to the read while the timed layout does not.
 
 A write that meets a reset follows the table of resets below. If ``reg_rst_n`` ends a write before its response, whether the register was cleared is free, and the host must write it again. ``rst_n`` clears the register by itself, so a write during a core reset or in its first cycles leaves 0.
+
+Setting pairs_dropped
+^^^^^^^^^^^^^^^^^^^^^
+
+``IRQ_STATUS.pairs_dropped`` is set on the rising edge of ``clk_reg`` at which ``DROPPED_PAIRS`` counts a pair, so the bit is set on every edge at which the count grows. A pair that the encoder drops is counted on the second rising edge of ``clk_reg`` after the ``clk`` edge at which it is accepted at the pixel port, in functional and in test mode. A write that clears the bit does so on the edge at which ``bvalid`` rises. If a pair is counted on that edge as well, the bit stays set. A read returns the bit as it stands before the edge at which ``rvalid`` rises, so a pair counted on the read's own edge is not in it. A read and a write that are both waiting at one edge are served read first.
+
+Seen at the ports, a read of ``IRQ_STATUS`` therefore returns ``pairs_dropped`` as 1 exactly when a pair was counted at an edge at or after the later of the last clearing edge and the first edge after the register reset, and before the read's edge. A write with ``wstrb[0]`` low, or with bit 3 of ``wdata`` low, leaves the bit as it is.
+
+The register reset clears the bit and ``IRQ_ENABLE`` bit 3, holds ``reg_irq`` low and clears ``DROPPED_PAIRS``, and a pair counted while it lasts is lost from all three. The first access after the reset reads 0 in both bits unless a pair was counted after the reset ended. ``rst_n`` alone leaves both bits and ``DROPPED_PAIRS`` as they are. No pair is dropped while the core is in reset, and a pair accepted in the cycles before the core reset is either counted and sets the bit, or lost from both. After ``rst_n`` the encoder drops pairs until a slice start, and these set the bit.
+
+With ``IRQ_ENABLE`` bit 3 set, ``reg_irq`` rises one ``clk_reg`` cycle after the bit is set, and falls one cycle after it is cleared, as for bits 0 to 2.
 
 Rate table
 ^^^^^^^^^^
