@@ -260,11 +260,14 @@ CLOCK_GATE_ENV = FLOW_DIR=flow CLOCK_GATE_TOLERANCE='$(CLOCK_GATE_TOLERANCE)' CL
   CLOCK_GATE_MASTERS='$(call flow_setting,CLOCK_GATE_MASTERS)' MACRO_CLOCK_GATES='$(call flow_setting,MACRO_CLOCK_GATES)' \
   CLOCK_DIVIDER_INSTANCE='$(call flow_setting,CLOCK_DIVIDER_INSTANCE)' CLOCK_GATE_AIMS='$(call flow_setting,CLOCK_GATE_AIMS)'
 
+# the latest register of clk_reg at SS is named above this level (ps), which warns and never fails
+CLOCK_REPORT_WATCH ?= clk_reg:410
+
 clock-report: $(CLOCK_REPORT_DEF)
 	@mkdir -p $(dir $(CLOCK_REPORT)) && rm -f $(CLOCK_REPORT)
 	@status=0; $(foreach corner,SS TT FF,$(TIMING_ENV) $(CLOCK_GATE_ENV) CORNER=$(corner) LIBS='$(call corner_libs,$(corner))' \
 	  DEF=$< ROUTED=$(CLOCK_REPORT_ROUTED) REPORT=$(CLOCK_REPORT) CLOCK_LIMITS='$(CLOCK_REPORT_LIMITS)' CLOCK_ROOTS='$(CLOCK_REPORT_ROOTS)' \
-	  $(TIMER) scripts/clock_report.tcl > $(BUILD)/reports/clock_report_$(corner).log 2>&1 || status=1;) \
+	  CLOCK_WATCH='$(CLOCK_REPORT_WATCH)' $(TIMER) scripts/clock_report.tcl > $(BUILD)/reports/clock_report_$(corner).log 2>&1 || status=1;) \
 	cat $(CLOCK_REPORT); exit $$status
 
 SLVT_LIMIT_PCT ?= 35
@@ -282,11 +285,18 @@ signoff:
 	$(MAKE) -k check-floorplan clock-report slvt-share spare-check netsim equivalence mutant-proofs rule-proofs peak-clear-proof hold-census \
 	  picture-routed handoff FLOORPLAN_CHECK_DEF=$(ROUTE_DIR)/final.def; \
 	echo $$? > $(BUILD)/reports/checks.status
+	@mkdir -p $(PAIRS_BUILD)/reports; \
+	$(MAKE) -k pairs-dropped-checks pairs-dropped-handoff; \
+	echo $$? > $(PAIRS_BUILD)/reports/checks.status
 	@$(MAKE) --no-print-directory prune; echo $$? > $(BUILD)/reports/size.status
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/reports/signoff.status
+	signoff run $(PAIRS_CONFIG) $(SIGNOFF_FLAGS); echo $$? > $(PAIRS_BUILD)/reports/signoff.status
 	@$(MAKE) -k handoff-signed; echo $$? > $(BUILD)/reports/signed.status
-	@for file in checks size signoff signed; do echo "$(BUILD)/reports/$$file.status: $$(cat $(BUILD)/reports/$$file.status)"; done; \
-	exit $$(cat $(BUILD)/reports/checks.status $(BUILD)/reports/size.status $(BUILD)/reports/signoff.status $(BUILD)/reports/signed.status | grep -cv '^0$$')
+	@$(MAKE) -k pairs-dropped-handoff-signed; echo $$? > $(PAIRS_BUILD)/reports/signed.status
+	@statuses="$(addprefix $(BUILD)/reports/,checks.status size.status signoff.status signed.status) \
+	  $(addprefix $(PAIRS_BUILD)/reports/,checks.status signoff.status signed.status)"; \
+	for file in $$statuses; do echo "$$file: $$(cat $$file)"; done; \
+	exit $$(cat $$statuses | grep -cv '^0$$')
 
 clean:
 	rm -rf $(BUILD)
@@ -306,6 +316,8 @@ prune:
 	@find $(FLOW_RESULTS) -maxdepth 1 -type f ! -name 6_final.odb ! -name '*.sdc' ! -name clock_period.txt -delete 2>/dev/null || true
 	@rm -f $(addprefix $(ECO_DIR)/,$(addsuffix .odb,$(ECO_MODES))) $(ECO_DIR)/*.spef
 	@find $(BUILD)/reports -name '*.spef' -delete 2>/dev/null || true
+	@find $(PAIRS_FLOW_RESULTS) -maxdepth 1 -type f ! -name 6_final.odb ! -name '*.sdc' -delete 2>/dev/null || true
+	@find $(PAIRS_BUILD)/reports -name '*.spef' -delete 2>/dev/null || true
 	@mkdir -p $(dir $(PROJECT_SIZE))
 	@size=$$(du -smL --exclude=./$(BUILD_ROOT)/signoff/$(DESIGN) . | cut -f1); \
 	  echo "project size at sign-off $$size MB with the build and without the sign-off's own folder (limit $(PROJECT_SIZE_LIMIT_MB) MB)" | tee $(PROJECT_SIZE); \
@@ -348,5 +360,5 @@ include scripts/power_breakdown.mk
 # clock gates against their model under the bench
 include tests/gate_activity/gate_activity.mk
 
-# release 1.4, the metal-only ECO pairs_dropped
-include eco/pairs_dropped.mk
+# release 1.4, the metal-only ECO pairs_dropped, and the proof of its bit
+include eco/pairs_dropped.mk tests/pairs_dropped/pairs_dropped.mk
