@@ -613,3 +613,75 @@ Targets
    =======================  ==============  ==========  ===============================================
 
 Every limit of the requirements holds as for release 1.2. The configuration carries the five sign-off figures as goals.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with one function change made in metal alone on release 1.3's routed database: ``IRQ_STATUS`` bit 3 ``pairs_dropped`` and ``IRQ_ENABLE`` bit 3, so that a host learns of pairs sent outside a slice by an interrupt and not only by polling ``DROPPED_PAIRS``. Their behaviour at the ports is given in the interface document, sections Register map and Setting pairs_dropped. Every cell of release 1.3 stays where it is, and release 1.3 keeps its RTL, testbench, constraints and flow scripts, so that its build is repeated exactly and the ECO starts from its final database.
+
+Logic
+^^^^^
+
+The RTL change widens ``irq_status`` and ``irq_enable`` in the register block to 4 bits. Bit 3 of ``irq_status`` is set when the sampled dropped-pair count ``event_dropped_pairs_q`` is not 0, which is the ``clk_reg`` cycle in which ``dropped_pairs`` adds it, and is cleared as bits 0 to 2 are. Set wins over clear. ``reg_irq`` takes the OR over 4 bits.
+
+In the netlist of release 1.3 the change is made of the gates below, each a spare cell of island i29, which stands 8 to 12 um from the register block's interrupt logic. Every scan flop of the kit has only QN, so each term reads the polarity that the netlist already has. Names of nets are those of release 1.3's routed database.
+
+.. table:: Gates of the change (island i29)
+
+   =====================  ========  ====================================================================================
+   spare                  cell      function
+   =====================  ========  ====================================================================================
+   ``sdfhx1_0``           SDFHx1    ``pairs_dropped``; its QN is ``pairs_dropped_n``
+   ``sdfhx1_1``           SDFHx1    the enable; its QN is ``pairs_dropped_enable_n``
+   ``invx1_0``            INVx1     ``wdata[3]`` from the QN of ``w_data[3]`` (``_0007_``)
+   ``and2x2_0``           AND2x2    no pair counted: the two QN of ``event_dropped_pairs_q`` (``_0108_``, ``_0109_``)
+   ``ao22x1_0``           AO22x1    the bit is not kept: clearing write with ``wdata[3]`` (``_0352_``), or the bit low
+   ``aoi21x1_0``          AOI21x1   next ``pairs_dropped``: low under the register reset (``_3558_``), else a count, or
+                                    the bit kept
+   ``and2x2_1``           AND2x2    load of the enable without reset: the load of ``IRQ_ENABLE`` with ``wstrb[0]`` or
+                                    reset (``_0679_``) and the inverted reset (``_0641_``)
+   ``nand2x1_0``          NAND2x1   low when the load writes 1
+   ``oai21x1_0``          OAI21x1   next enable: the enable kept while there is no load, or the value loaded
+   ``or2x2_0``            OR2x2     low when bit 3 is set and enabled
+   ``and2x2_2``           AND2x2    none pending: bits 2:0 (``_0890_``) and bit 3; it takes the place of ``_0890_`` at
+                                    the input of ``reg_irq``'s NOR2 (``_2194_``)
+   ``nor2x1_0``           NOR2x1    the bit, where ``IRQ_STATUS`` is read (decode ``_1048_``, low when selected)
+   ``nor2x1_1``           NOR2x1    the enable, where ``IRQ_ENABLE`` is read (decode ``_1054_``)
+   ``xor2x1_0``           XOR2x1    either; the two decodes exclude each other, so the exclusive OR is their OR
+   ``or2x2_1``            OR2x2     bit 3 of the read value (``_1167_``) with either; it takes the place of ``_1167_`` at
+                                    the input of the read data mux (``_2317_``), and bit 3 of the read value is 0 at
+                                    both addresses in release 1.3
+   =====================  ========  ====================================================================================
+
+The change cuts three connections of release 1.3: ``_0890_`` from ``_2194_``, ``_1167_`` from ``_2317_`` and the scan input of ``cfg_init_fullness[1]`` from ``_0001_``. It takes 15 of island i29's 20 spare cells (the island lies 8 to 12 um from every pin that the change reads) and no spare of another island. Island i29 keeps a NAND2, an INV, two BUFx2 and an XNOR2, and the 32 other islands keep all their spares: 765 spare cells remain.
+
+Clock and scan
+^^^^^^^^^^^^^^
+
+Both new registers are on ``clk_reg``. Their leaf net is chosen by its arrival against the registers that they feed and are fed by (the interrupt registers, the event samples, ``w_data[3]``, ``w_strb[0]``, the write and read addresses, the state, ``reg_irq``, ``s_axi_rdata[3]`` and the register reset synchronizer). In release 1.3 these arrive at 399.7 to 401.6 ps at SS and 213.9 to 215.2 ps at FF (``make pairs-dropped-leaves``). The leaf ``clknet_leaf_12__0002_``, whose wire passes 1.8 um from the island, arrives at 399.2 to 400.0 ps at SS and 214.0 to 214.8 ps at FF, within 2.4 ps of every partner, and gets the two clock pins. ``clknet_leaf_13__0002_`` passes the island as well but arrives 5 ps earlier, and the other leaves lie 8 um or more away.
+
+The two registers follow ``irq_status[0]`` in chain 5, where its neighbours ``irq_status[0]`` and ``cfg_init_fullness[1]`` are on ``clk_reg`` and on the same kind of scan flop. The spare mix has no latch, so no lockup can be added, and none is needed between registers of one clock. Chain 5 grows from 862 to 864 flops, and the twelve chains span 861 to 864 flops. The chain order file is written again from release 1.3's with the two registers inserted (``eco/pairs_dropped/chains.py``, which fails if the chains spread over more than 8 flops or the neighbours are not on ``clk_reg``). The scan enable of both registers is taken from ``net2623``, a branch of the scan enable tree whose wires lie on M1 to M4.
+
+Layers
+^^^^^^
+
+Each mask that changes costs the metal change a reticle, so the ECO changes as few as it can. The spares' pins are on M1 and their ties are reached on M1 to M3, so M1, M2 and V1 change in any metal change on them. Every net that the change taps or cuts was chosen among the nets of the same function whose wires lie on M1 to M4 only (the register reset ``_3558_`` and not its buffered copy ``net2160``, which reaches M5, the QN of ``w_data[3]`` with a spare inverter and not the existing inverter's output ``_0358_``, which reaches M5, and a scan enable branch on M1 to M4 where the branches near the island reach M7). The router holds the 31 nets that it routes again to M2 to M4 and may enter pins on M1. The change therefore touches M1 to M4 and V1 to V3, and M5 to M9, V4 to V8 and the power grid stay as they are. A first trial with the nets free to take any layer up to M7 changed M5 to M7 on 6 nets.
+
+Nets routed again
+^^^^^^^^^^^^^^^^^
+
+The ECO routes again the nets whose pins change: 15 new nets (the outputs of the 15 cells), 14 nets of release 1.3 that gain a pin (``_3558_``, ``_0641_``, ``_0352_``, ``_0679_``, ``_0007_``, ``_0108_``, ``_0109_``, ``_1048_``, ``_1054_``, ``net2623`` and ``clknet_leaf_12__0002_``) or change one (``_0001_``, ``_0890_`` and ``_1167_``), and the island's two tie nets, which lose the used spares' inputs: 31 nets. The router may move a neighbour's wire to make way, and in the planned run it moved one (``_0032_``). The configuration's goal for ``nets_rerouted`` is 32, and ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` are 0.
+
+ECO script
+^^^^^^^^^^
+
+``eco/pairs_dropped/eco.tcl`` works on release 1.3's final database. It checks that every tapped pin of release 1.3 is on the net that the plan names, clears dont_touch on the island's tie nets and on each spare that it takes, moves each input of the spare from its tie net to its new net, makes the three cuts, sets dont_touch again on the tie nets (the unused spares keep theirs), destroys the wires of the touched nets and routes them with incremental global and detailed routing. It runs no step that places, sizes, buffers or removes a cell, and fails if any cell of release 1.3 is added, removed, moved, turned or resized, or if the router's rule check finds a violation. The flow's final report and GDS then run on its database as the flow's filled database, so no step places or fills again.
+
+The flow's ECO stage is run on the result as a report (``make pairs-dropped-repair-check``): in every mode it must find setup and hold within its margins (25 and 9 ps), so that its repair would add no cell. A hold miss on a new path would be mended with one of island i29's two BUFx2.
+
+Checks
+^^^^^^
+
+``make signoff`` builds release 1.3 to GDS, applies the patches to a copy of its sources, synthesizes the patched RTL with release 1.3's script (``files.synth`` of the ECO's configuration), runs the ECO and the flow's final report and GDS on its database, and runs the own checks on both layouts: the floorplan and chain rules, the clock report of both trees at SS, TT and FF, the SLVT share, the spare check (on the ECO layout with the used spares at their places and every other spare unchanged), the chain shift with the chain order file of release 1.4, BIST through the TAP and the four-state reset check on the ECO netlist, the equivalence of the ECO netlist with the patched RTL with the unused spares left over, the repair check and the proof of bit 3. The sign-off command then runs on both configurations. The ECO's configuration includes the locked limits, keeps release 1.3's goals, and freezes against release 1.3's final DEF the ports, pin shapes and order, the outline, the placement, the base layers and the layers M5 to M9 and V4 to V8.
+
+The proof of bit 3 (``make pairs-dropped-proof``) shows on the patched register block that a count sets the bit whatever write comes on the same edge, that the bit rises only on a count, that a clearing write without a count clears it and any other write keeps it, that the register reset clears both bits, that the enable changes only on a write with ``wstrb[0]`` and that ``reg_irq`` is the OR over 4 bits. It is refuted on a block in which the clear wins and on one that writes the enable without ``wstrb[0]``.

@@ -2,7 +2,8 @@
 
 SPARE_CHECK_DEF ?= $(ROUTE_DIR)/final.def
 SPARE_LIST := $(FLOORPLAN_DIR)/spares.txt
+SPARE_USED ?=
 
 .PHONY: spare-check
 spare-check: $(SPARE_CHECK_DEF)
-	$(PYTHON) scripts/spare_check --list $(SPARE_LIST) --def $< $(foreach lef,$(LEFS),--lef $(lef)) --prefix '$(SPARE_PREFIX)'
+	$(PYTHON) scripts/spare_check --list $(SPARE_LIST) --def $< $(foreach lef,$(LEFS),--lef $(lef)) --prefix '$(SPARE_PREFIX)' $(if $(SPARE_USED),--used $(SPARE_USED))

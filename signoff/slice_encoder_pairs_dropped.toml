@@ -182,8 +182,8 @@ min = 0.008
 [frozen]
 start = "build/slice_encoder/route/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the ECO rewires spare cells that release 1.3 placed and routes only the nets that it touches, below M6, so every cell, fill cell and base layer, the pins, the outline, and M6 to M9 with the upper straps of the power grid stay as they are"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the ECO rewires spare cells that release 1.3 placed and routes only the nets that it touches, on M1 to M4, so every cell, fill cell and base layer, the pins, the outline, and M5 to M9 with V4 to V8 and the straps of the power grid above M4 stay as they are"
 
 # the ECO's own targets, from its plan (specification, section Release 1.4)
 [[goal]]
@@ -204,4 +204,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 32
