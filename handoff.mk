@@ -52,6 +52,19 @@ HANDOFF_MACRO_LEFS := $(foreach macro,$(HANDOFF_MACROS),$(filter %/$(macro).lef,
 # BUFx12f from 20 to 40 ps), so one slew serves every leaf.
 HANDOFF_SPARE_SLEW ?= 40
 
+# Each island also gets the nearest leaf of the clk_reg tree and the arrivals at
+# SS and FF of both trees' registers around it, from the sink files of the clock
+# report of this layout. The hand-off therefore runs after make clock-report
+# when both are goals (as in make signoff), and is not built when that report
+# fails. A list of the spare cells that a metal change has used (one instance a
+# line) leaves them out of the view.
+HANDOFF_CLOCK_SINKS := $(foreach corner,SS FF,$(BUILD)/reports/clock_sinks_$(corner).txt)
+HANDOFF_SPARE_REACH ?= $(call flow_setting,SPARE_REACH_UM)
+HANDOFF_SPARES_USED ?=
+HANDOFF_SPARE_ARRIVALS = --ss-sinks $(word 1,$(HANDOFF_CLOCK_SINKS)) --ff-sinks $(word 2,$(HANDOFF_CLOCK_SINKS)) \
+  --reach $(HANDOFF_SPARE_REACH) $(if $(HANDOFF_SPARES_USED),--used $(HANDOFF_SPARES_USED))
+handoff: | $(filter clock-report,$(MAKECMDGOALS))
+
 # the sign-off run that judged the layout, and the configuration that names its GDS
 HANDOFF_DESIGN ?= $(DESIGN)
 SIGNOFF_CONFIG ?= signoff/$(HANDOFF_DESIGN).toml
@@ -123,19 +136,29 @@ handoff: $(CELL_MODELS)
 	    echo "gds check with one macro moved and the clk label removed: $$(grep -c ^FAIL $(HANDOFF_WORK)/gds_check_damaged.txt) faults"; \
 	  else echo "handoff: the GDS check did not catch a moved macro and a missing label"; cat $(HANDOFF_WORK)/gds_check_damaged.txt; exit 1; fi
 
-# the spare cell view is read back against the floorplan's list and the layout
+# the spare cell view is read back against the floorplan's list, the layout and the clock report
+	@for file in $(HANDOFF_CLOCK_SINKS); do \
+	  test -s $$file || { echo "handoff: $$file missing, run make clock-report on this layout first"; exit 1; }; done
 	$(PYTHON) scripts/handoff_spares --list $(HANDOFF_SPARES) --def $(ROUTE_DIR)/final.def $(addprefix --lef ,$(LEFS)) \
 	  $(addprefix --lib ,$(call corner_libs,SS)) --platform-rc $(PLATFORM_DIR)/setRC.tcl --layer-rc flow/layer_rc.tcl \
-	  --prefix '$(SPARE_PREFIX)' --slew $(HANDOFF_SPARE_SLEW) -o $(HANDOFF_DIR)/slice_encoder.spares.csv
+	  --prefix '$(SPARE_PREFIX)' --slew $(HANDOFF_SPARE_SLEW) $(HANDOFF_SPARE_ARRIVALS) -o $(HANDOFF_DIR)/slice_encoder.spares.csv
 	$(PYTHON) scripts/handoff_spares_check $(HANDOFF_DIR)/slice_encoder.spares.csv --list $(HANDOFF_SPARES) \
-	  --def $(ROUTE_DIR)/final.def --prefix '$(SPARE_PREFIX)' > $(HANDOFF_WORK)/spares_check.txt; \
+	  --def $(ROUTE_DIR)/final.def --prefix '$(SPARE_PREFIX)' $(HANDOFF_SPARE_ARRIVALS) > $(HANDOFF_WORK)/spares_check.txt; \
 	  status=$$?; cat $(HANDOFF_WORK)/spares_check.txt; exit $$status
 	@sed '$$d' $(HANDOFF_DIR)/slice_encoder.spares.csv > $(HANDOFF_WORK)/spares_short.csv; \
 	  $(PYTHON) scripts/handoff_spares_check $(HANDOFF_WORK)/spares_short.csv --list $(HANDOFF_SPARES) \
-	    --def $(ROUTE_DIR)/final.def --prefix '$(SPARE_PREFIX)' > $(HANDOFF_WORK)/spares_check_short.txt; \
+	    --def $(ROUTE_DIR)/final.def --prefix '$(SPARE_PREFIX)' $(HANDOFF_SPARE_ARRIVALS) > $(HANDOFF_WORK)/spares_check_short.txt; \
 	  if test $$? -ne 0 && grep -q "^FAIL spares view: .* of the list is not in the view" $(HANDOFF_WORK)/spares_check_short.txt; then \
 	    echo "spares view without its last row: $$(grep "^FAIL spares view: .* not in the view" $(HANDOFF_WORK)/spares_check_short.txt)"; \
 	  else echo "handoff: the spares view check did not catch a missing row"; cat $(HANDOFF_WORK)/spares_check_short.txt; exit 1; fi
+	@awk -F, -v OFS=, 'NR == 1 { for (field = 1; field <= NF; field++) if ($$field == "clk_reg_leaf_net") column = field } \
+	  NR == 2 { island = $$3 } NR > 1 && column && $$3 == island { $$column = $$column "_lost" } { print }' \
+	  $(HANDOFF_DIR)/slice_encoder.spares.csv > $(HANDOFF_WORK)/spares_leaf_lost.csv; \
+	  $(PYTHON) scripts/handoff_spares_check $(HANDOFF_WORK)/spares_leaf_lost.csv --list $(HANDOFF_SPARES) \
+	    --def $(ROUTE_DIR)/final.def --prefix '$(SPARE_PREFIX)' $(HANDOFF_SPARE_ARRIVALS) > $(HANDOFF_WORK)/spares_check_leaf_lost.txt; \
+	  if test $$? -ne 0 && grep -q "^FAIL spares view: island .*: clk_reg leaf .* is not a net of the layout" $(HANDOFF_WORK)/spares_check_leaf_lost.txt; then \
+	    echo "spares view with one island's clk_reg leaf renamed: $$(grep "is not a net of the layout" $(HANDOFF_WORK)/spares_check_leaf_lost.txt)"; \
+	  else echo "handoff: the spares view check did not catch a clk_reg leaf that is not in the layout"; cat $(HANDOFF_WORK)/spares_check_leaf_lost.txt; exit 1; fi
 
 # the chain order file is read back by shifting the delivered netlist with it
 	$(PYTHON) scripts/shift_sim --netlist $(HANDOFF_DIR)/slice_encoder.v --chains $(HANDOFF_DIR)/scan_chains.txt \

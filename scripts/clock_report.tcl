@@ -1,4 +1,9 @@
 # insertion and skew of each clock at one corner, from the clock port to its register clock pins
+
+# a session that stops early must leave no sink file of an earlier layout
+set sink_path [file join [file dirname $::env(REPORT)] clock_sinks_$::env(CORNER).txt]
+file delete $sink_path
+
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -56,6 +61,16 @@ proc launch_arrival { pin } {
   return [expr { min($rise, $fall) }]
 }
 
+# the latest register of a watched clock is named with its branch at SS, a
+# warning ahead of the limit and never a failure
+set watch {}
+foreach item $::env(CLOCK_WATCH) {
+  lassign [split $item :] name level
+  dict set watch $name $level
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set sink_lines {}
 set stream [open $::env(REPORT) a]
 set failed 0
 foreach clock [get_clocks *] {
@@ -63,6 +78,7 @@ foreach clock [get_clocks *] {
   set times {}
   set macros {}
   set unreached 0
+  set reached {}
   foreach pin [all_registers -clock $name -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if { [get_full_name $cell] in $roots
@@ -78,6 +94,11 @@ foreach clock [get_clocks *] {
       lappend macros $arrival
     } else {
       lappend times $arrival
+      set box [[sta::sta_to_db_inst $cell] getBBox]
+      lappend sink_lines [format "%s %s %.3f %.3f %.2f %s" [get_full_name $cell] $name \
+        [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }] \
+        $arrival [get_full_name [get_nets -of_objects $pin]]]
+      lappend reached [list $arrival $pin]
     }
   }
   if { [llength $times] == 0 } {
@@ -108,7 +129,56 @@ foreach clock [get_clocks *] {
     puts $stream [format "%-5s %-8s macros %4d  insertion %6.1f to %6.1f ps" $::env(CORNER) $name \
       [llength $macros] [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
   }
+
+  # watch line
+  if { $::env(CORNER) ne "SS" || ![dict exists $watch $name] } {
+    continue
+  }
+  set level [dict get $watch $name]
+  set reached [lsort -real -decreasing -index 0 $reached]
+  lassign [lindex $reached 0] arrival pin
+  set net [get_nets -of_objects $pin]
+  set above 0
+  foreach item $reached {
+    if { [lindex $item 0] > $level } {
+      incr above
+    }
+  }
+  if { $above == 0 } {
+    puts $stream [format "%-5s %-8s watch %s ps  none above, latest %s at %.1f ps on %s" \
+      $::env(CORNER) $name $level [get_full_name $pin] $arrival [get_full_name $net]]
+    continue
+  }
+  set sources [lmap source [get_property $clock sources] { get_full_name $source }]
+  set branch [list [get_full_name $net]]
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      break
+    }
+    if { [get_full_name $driver] in $sources } {
+      set branch [linsert $branch 0 [get_full_name $driver]]
+      break
+    }
+    set branch [linsert $branch 0 [get_full_name [get_cells -of_objects $driver]]]
+    set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    if { [llength $inputs] != 1 } {
+      break
+    }
+    set net [get_nets -of_objects $inputs]
+    if { $net eq "" } {
+      break
+    }
+  }
+  puts $stream [format "%-5s %-8s watch %s ps  %d above, latest %s at %.1f ps, branch %s" \
+    $::env(CORNER) $name $level $above [get_full_name $pin] $arrival [join $branch " > "]]
 }
+
+set sinks [open $sink_path w]
+foreach line $sink_lines {
+  puts $sinks $line
+}
+close $sinks
 
 # each RTL clock gate against its aim: the mean arrival at the registers behind
 # it, less the mean at the ungated registers of its branch, as the tree's trim

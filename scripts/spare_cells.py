@@ -1,4 +1,5 @@
 import gzip
+import math
 import re
 
 # the floorplan lists orientations as the database names them, DEF by its own names
@@ -37,6 +38,80 @@ def read_list(path, prefix):
     if len(set(names)) != len(names):
         raise ValueError(f"{path}: a spare cell is listed twice")
     return cells
+
+
+def read_used(path, cells):
+    """Names of the spare cells that a metal change has used, one a line; each must be on the list."""
+    listed = {cell["name"] for cell in cells}
+    used = set()
+    with open(path) as stream:
+        for number, text in enumerate(stream, 1):
+            words = text.split()
+            if not words:
+                continue
+            if len(words) != 1 or words[0] not in listed:
+                raise ValueError(f"{path}:{number}: not a spare cell of the list: {text.strip()}")
+            used.add(words[0])
+    return used
+
+
+def read_sinks(path):
+    """Register clock sinks of one corner as the clock report writes them, by instance."""
+    sinks = {}
+    with open(path) as stream:
+        for number, text in enumerate(stream, 1):
+            words = text.split()
+            try:
+                name, clock, x, y, arrival, net = words
+                x, y, arrival = float(x), float(y), float(arrival)
+            except ValueError:
+                raise ValueError(f"{path}:{number}: line not parsed: {text.strip()}") from None
+            if not all(math.isfinite(value) for value in (x, y, arrival)):
+                raise ValueError(f"{path}:{number}: line not parsed: {text.strip()}")
+            if name in sinks:
+                raise ValueError(f"{path}:{number}: {name} is listed twice")
+            sinks[name] = {"clock": clock, "x": x, "y": y, "arrival": arrival, "net": net}
+    if not sinks:
+        raise ValueError(f"{path}: no clock sink")
+    return sinks
+
+
+def read_corners(paths):
+    """Sinks of each corner ({corner: path}), which must be the same registers on the same nets."""
+    corners = {corner: read_sinks(path) for corner, path in paths.items()}
+    (first, reference), *others = corners.items()
+    for corner, sinks in others:
+        if sinks.keys() != reference.keys():
+            raise ValueError(f"the clock sinks of {corner} are not those of {first}")
+        for name, sink in sinks.items():
+            if [sink[key] for key in ("clock", "x", "y", "net")] != \
+                    [reference[name][key] for key in ("clock", "x", "y", "net")]:
+                raise ValueError(f"{name} is not at the same place, clock or net at {corner} as at {first}")
+    return corners
+
+
+def tree_arrivals(corners, clock, net, centre, reach):
+    """Fields of one clock tree at an island: the mean arrival at the leaf net's own sinks at each corner,
+    then the number of that clock's registers within reach of the centre and their earliest and latest
+    arrival at each corner, empty when there are none."""
+    reference = next(iter(corners.values()))
+    own = [name for name, sink in reference.items() if sink["clock"] == clock and sink["net"] == net]
+    if not own:
+        raise ValueError(f"{net} drives no register of {clock} in the clock report")
+    near = [name for name, sink in reference.items() if sink["clock"] == clock
+            and math.hypot(sink["x"] - centre[0], sink["y"] - centre[1]) <= reach]
+    fields = [f"{sum(sinks[name]['arrival'] for name in own) / len(own):.2f}" for sinks in corners.values()]
+    fields.append(str(len(near)))
+    for sinks in corners.values():
+        arrivals = [sinks[name]["arrival"] for name in near]
+        fields += [f"{min(arrivals):.2f}", f"{max(arrivals):.2f}"] if arrivals else ["", ""]
+    return fields
+
+
+def tree_columns(clock, corners):
+    """Column names of tree_arrivals, after the clock and the corners."""
+    return ([f"{clock}_leaf_{corner.lower()}_ps" for corner in corners] + [f"{clock}_near_registers"]
+            + [f"{clock}_near_{corner.lower()}_{end}_ps" for corner in corners for end in ("min", "max")])
 
 
 def read_lefs(paths):
