@@ -228,7 +228,7 @@ check-floorplan: $(PLACE_DIR)/placed.odb
 	$(PYTHON) scripts/check_floorplan --def $(FLOORPLAN_CHECK_DEF) \
 	  --outline $(FLOORPLAN_DIR)/outline.json --config flow/config.mk \
 	  $(foreach lef,$(filter %/fakeram_256x64.lef %/fakeram7_64x28.lef,$(LEFS)),--lef $(lef)) $(CHAIN_CHECK) \
-	  --pin-order flow/pin_order.txt
+	  --pin-order flow/pin_order.txt $(if $(SPARE_USED),--spares-used $(SPARE_USED))
 
 # insertion and skew of each clock at each corner, on the latest layout
 corner_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz \
