@@ -658,7 +658,7 @@ The change cuts three connections of release 1.3: ``_0890_`` from ``_2194_``, ``
 Clock and scan
 ^^^^^^^^^^^^^^
 
-Both new registers are on ``clk_reg``. Their leaf net is chosen by its arrival against the registers that they feed and are fed by (the interrupt registers, the event samples, ``w_data[3]``, ``w_strb[0]``, the write and read addresses, the state, ``reg_irq``, ``s_axi_rdata[3]`` and the register reset synchronizer). In release 1.3 these arrive at 399.7 to 401.6 ps at SS and 213.9 to 215.2 ps at FF (``make pairs-dropped-leaves``). The leaf ``clknet_leaf_12__0002_``, whose wire passes 1.8 um from the island, arrives at 399.2 to 400.0 ps at SS and 214.0 to 214.8 ps at FF, within 2.4 ps of every partner, and gets the two clock pins. ``clknet_leaf_13__0002_`` passes the island as well but arrives 5 ps earlier, and the other leaves lie 8 um or more away.
+Both new registers are on ``clk_reg``. Their leaf net is chosen by its arrival against the registers that they feed and are fed by (the interrupt registers, the event samples, ``w_data[3]``, ``w_strb[0]``, the write and read addresses, the state, ``reg_irq``, ``s_axi_rdata[3]`` and the register reset synchronizer). In release 1.3 these arrive at 399.6 to 401.1 ps at SS and 214.2 to 215.2 ps at FF (``make pairs-dropped-leaves``). The leaf ``clknet_leaf_12__0002_``, whose wire passes 1.8 um from the island, arrives at 399.2 to 400.0 ps at SS and 214.0 to 214.8 ps at FF, within 1.9 ps of every partner, and gets the two clock pins. ``clknet_leaf_13__0002_`` passes the island as well but arrives 5 ps earlier, and the other leaves lie 8 um or more away.
 
 The two registers follow ``irq_status[0]`` in chain 5, where its neighbours ``irq_status[0]`` and ``cfg_init_fullness[1]`` are on ``clk_reg`` and on the same kind of scan flop. The spare mix has no latch, so no lockup can be added, and none is needed between registers of one clock. Chain 5 grows from 862 to 864 flops, and the twelve chains span 861 to 864 flops. The chain order file is written again from release 1.3's with the two registers inserted (``eco/pairs_dropped/chains.py``, which fails if the chains spread over more than 8 flops or the neighbours are not on ``clk_reg``). The scan enable of both registers is taken from ``net2623``, a branch of the scan enable tree whose wires lie on M1 to M4.
 

@@ -41,9 +41,9 @@ pairs-dropped-synth: $(PAIRS_SOURCE)/applied
 # on release 1.3's extracted layout at SS and FF, one corner a session
 PAIRS_LEAVES := $(foreach leaf,0 7 8 10 12 13,clknet_leaf_$(leaf)__0002_)
 PAIRS_PARTNERS := u_reg_block.irq_status* u_reg_block.irq_enable* u_reg_block.event_dropped_pairs_q* \
-  u_reg_block.w_data?3?* u_reg_block.w_strb?0?* u_reg_block.aw_word* u_reg_block.ar_word* u_reg_block.state* \
-  u_reg_block.aw_full* u_reg_block.w_full* u_reg_block.ar_full* u_reg_block.reg_irq* u_reg_block.s_axi_rdata?3?* \
-  u_reg_block.cfg_init_fullness?1?* u_clock_reset.u_reg_reset_sync.*
+  u_reg_block.w_data?3?$$* u_reg_block.w_strb?0?$$* u_reg_block.aw_word* u_reg_block.ar_word* u_reg_block.state* \
+  u_reg_block.aw_full* u_reg_block.w_full* u_reg_block.ar_full* u_reg_block.reg_irq* u_reg_block.s_axi_rdata?3?$$* \
+  u_reg_block.cfg_init_fullness?1?$$* u_clock_reset.u_reg_reset_sync.*
 PAIRS_REPORTS := $(PAIRS_BUILD)/reports
 
 .PHONY: pairs-dropped-leaves
@@ -54,6 +54,20 @@ pairs-dropped-leaves: $(CLOCK_REPORT)
 	  OUT=$(PAIRS_REPORTS)/leaves_$(corner).txt $(TIMER) eco/pairs_dropped/leaves.tcl > $(PAIRS_REPORTS)/leaves_$(corner).log 2>&1 \
 	  || { tail -5 $(PAIRS_REPORTS)/leaves_$(corner).log; echo "FAIL clock arrivals at $(corner)"; exit 1; };)
 	@cat $(PAIRS_REPORTS)/leaves_SS.txt $(PAIRS_REPORTS)/leaves_FF.txt
+
+# the same on the ECO's layout, with the two new registers, from the parasitics
+# of its clock report
+.PHONY: pairs-dropped-leaves-after
+pairs-dropped-leaves-after:
+	@mkdir -p $(PAIRS_REPORTS) && rm -f $(PAIRS_REPORTS)/leaves_after_*.txt
+	@$(foreach corner,SS FF,test -f $(PAIRS_REPORTS)/clock_report_$(corner).spef \
+	  || { echo "FAIL no parasitics of the ECO's clock report at $(corner)"; exit 1; }; \
+	  $(TIMING_ENV) CORNER=$(corner) LIBS='$(call corner_libs,$(corner))' DEF=$(PAIRS_ROUTE_DIR)/final.def \
+	  SPEF=$(PAIRS_REPORTS)/clock_report_$(corner).spef LEAVES='$(PAIRS_LEAVES)' \
+	  PARTNERS='$(PAIRS_PARTNERS) spare_i29_sdfhx1_?' OUT=$(PAIRS_REPORTS)/leaves_after_$(corner).txt \
+	  $(TIMER) eco/pairs_dropped/leaves.tcl > $(PAIRS_REPORTS)/leaves_after_$(corner).log 2>&1 \
+	  || { tail -5 $(PAIRS_REPORTS)/leaves_after_$(corner).log; echo "FAIL clock arrivals at $(corner)"; exit 1; };)
+	@cat $(PAIRS_REPORTS)/leaves_after_SS.txt $(PAIRS_REPORTS)/leaves_after_FF.txt
 
 # the ECO on the final database of release 1.3: spare cells of one island are
 # rewired and only the nets that they touch are routed again, on M1 to M4
@@ -69,7 +83,12 @@ PAIRS_ECO_ENV = ECO_DIR=$(PAIRS_ECO_DIR) ECO_THREADS=$(PAIRS_ECO_THREADS) NET_LA
 $(PAIRS_ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/final.def FORCE
 	$(call stamp,$(ROUTE_DIR)/final.def eco/pairs_dropped/eco.tcl $(NET_LAYERS_HOOK),$(PAIRS_ECO_ENV))
 
+# the ECO starts only from release 1.3's final layout as signed off (run signoff-15)
+RELEASE_13_DEF_SHA256 := 420406fcfe5c5fd6f42b3d55fe902564351b80fd247d6e6c7961d3b336072441
+
 $(PAIRS_ECO_DIR)/eco.odb: $(PAIRS_ECO_DIR)/inputs.sha256
+	@echo "$(RELEASE_13_DEF_SHA256)  $(ROUTE_DIR)/final.def" | sha256sum --check --quiet \
+	  || { echo "FAIL the final DEF of release 1.3 is not the one signed off"; exit 1; }
 	@rm -f $(PAIRS_ECO_DIR)/*.odb $(PAIRS_ECO_DIR)/*.txt $(PAIRS_ECO_DIR)/*.rpt
 	$(call timed,$(PAIRS_ECO_ENV) ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$@.next \
 	  $(TIMER) eco/pairs_dropped/eco.tcl > $(PAIRS_ECO_DIR)/eco.log 2>&1 || { tail -20 $(PAIRS_ECO_DIR)/eco.log; exit 1; },eco,$(PAIRS_ECO_DIR))
