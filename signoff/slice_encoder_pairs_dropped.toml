@@ -205,3 +205,25 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 32
+
+# planted faults in the ECO's own checks (tests/faults)
+[[fault]]
+name = "eco_chain_order"
+build = "python3 tests/faults/damage.py swap-chain build/pairs_dropped/cts/scan_chains.txt"
+command = "make --no-print-directory pairs-dropped-shift"
+says = "elements not where the file puts them"
+needs = ["build/pairs_dropped/route/final.v", "build/pairs_dropped/cts/scan_chains.txt"]
+
+[[fault]]
+name = "eco_read_decode"
+build = "python3 tests/faults/damage.py pairs-read build/pairs_dropped/route/final.v"
+command = "make --no-print-directory pairs-dropped-equivalence"
+says = "NOT EQUIVALENT, exit 1"
+needs = ["build/pairs_dropped/route/final.v", "build/pairs_dropped/source/applied"]
+
+[[fault]]
+name = "eco_spare_unlisted"
+build = "python3 tests/faults/damage.py used-dropped build/pairs_dropped/eco/used.txt"
+command = "make --no-print-directory pairs-dropped-spares"
+says = "FAIL spare cells"
+needs = ["build/pairs_dropped/route/final.def", "build/pairs_dropped/eco/used.txt", "build/slice_encoder/floorplan/spares.txt"]
