@@ -265,3 +265,58 @@ The plan of release 1.3 (specification, section Release 1.3) was reviewed agains
      - A proof that passes the wall limit of 1,800 s fails as TIME-OUT, and the checker's own budget of 7,200 s no longer cuts its search for the register relation. A slowed proof still holds ``make signoff`` for up to 30.5 minutes before it fails. The verdict script also reports any exit 1 as NOT EQUIVALENT without reading the verdict, so the planted fault ``tdo_inverted`` would count an exit 1 whose report gives another verdict as a catch.
      - Exit 1 counts as NOT EQUIVALENT only when the report gives that verdict, and any other exit 1 fails as a run that did not decide.
      - ``make equivalence`` and the planted fault ``tdo_inverted``.
+
+Release 1.4
+-----------
+
+The plan of release 1.4 (specification, section Release 1.4) was reviewed against the requirements, the interface document and the specification, with the ECO as built: its RTL patch, script, chain order, make rules, sign-off configuration and proof, the ECO netlist and layout, and release 1.3's netlist. The review traced every tapped net of release 1.3's netlist with the cell functions of the Liberty views, enumerated all 2\ :sup:`19` values of the cone of bit 3 of the read value, compared the ECO layout's DEF with release 1.3's net by net, and ran the floorplan check, the spare check and the chain order script on the ECO layout. It timed nothing and built nothing. It found these sound: the function of every tapped net (the active-high register reset and its complement, the write decodes of words 6 and 7 with ``wstrb[0]``, the QN polarities of ``w_data[3]`` and the event samples, the read decodes and bit 3 of the read value, which is 0 at words 6 and 7), the next-state functions of the ECO netlist against the patch (a count wins over a clear, ``wstrb[0]`` low keeps both bits, ``reg_irq`` over 4 bits, each reset), the scan enable's polarity and the chain's parity with two more inverting flops, the spare check, and the layers: 32 nets change, all on M1 to M4, and the special nets are unchanged.
+
+.. list-table:: Review cases of release 1.4
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G18
+     - high
+     - The floorplan check's chain rule leaves every register with the spare prefix out of its count of scan flops, the two used spare registers too, while the chain file lists them: on the ECO layout it counts 10,340 scan flops against 10,342 in chains and fails, so the ECO's own checks and its sign-off could not pass.
+     - The check takes the list of the spares that the ECO used (``--spares-used``) and counts them as scan flops, while the 76 unused spare registers stay off the chains and out of the count.
+     - The floorplan check on the ECO layout in ``make pairs-dropped-checks``: 12 chains of 861 to 864 flops traced in the layout.
+   * - G19
+     - medium
+     - The interface document said that a dropped pair is counted on the second ``clk_reg`` edge after its acceptance in functional and in test mode. In the RTL that holds only for a pair accepted on a ``clk_reg`` edge. Otherwise it is the third edge, and in test mode, where ``clk_reg`` is ``clk``, the two-cycle event is sampled twice and counted twice. A testbench written from the text fails on half the phases.
+     - The interface document gives the second or third edge by the phase of ``clk_reg``, and the double count in test mode, as in release 1.3.
+     - The bench cases of bit 3, which judge the bit at the ports against the reads of ``DROPPED_PAIRS``.
+   * - G20
+     - medium
+     - The first bench patch only widened the read-back mask of ``IRQ_ENABLE``, so no run read bit 3 or judged ``reg_irq`` from it, and the proof judges the registers but not ``s_axi_rdata[3]``. A mutant that leaves bit 3 out of the read value at either address survives both.
+     - The bench patch adds the cases of bit 3 to the existing runs: a count and a clear on one edge, clears with ``wstrb[0]`` or ``wdata[3]`` low, each reset alone with an access in the first cycle after it, and ``reg_irq`` with bit 3 enabled and masked, each followed by reads.
+     - The bench of the ECO's configuration, its coverage and mutants, and the bench runs that fail on release 1.3's RTL.
+   * - G21
+     - medium
+     - The ECO routes the whole clock leaf ``clknet_leaf_12__0002_`` again (28.9 to 33.1 um of wire, two more clock pins), and its 20 other sinks include hold paths from ``clk`` of the tightest kind. Release 1.3's ECO stage ended at 9.1 ps of hold at FF against its 9 ps margin, and nothing timed the leaf's sinks again.
+     - The arrivals at the leaves around the island and at the partner registers are measured again on the ECO layout (``make pairs-dropped-leaves-after``): the leaf arrives 0.6 to 1.4 ps later at SS and FF, within the spread of the other leaves, and ``clk_reg`` keeps 394.8 to 401.8 ps at SS. The flow's ECO stage runs as a report on the ECO's database and must find every mode within its margins.
+     - ``make pairs-dropped-repair-check`` (hold 9.1 ps at FF in every mode) and the sign-off's slack check on the ECO layout.
+   * - G22
+     - medium
+     - The ECO read whatever release 1.3's final database the build held. A rebuild of release 1.3's ECO stage began during the first check run (its stamp holds the thread count), and had it given another database the frozen check would have passed against a base that is not the one on the masks.
+     - The ECO rule fails unless release 1.3's final DEF has the checksum of run signoff-15, ahead of the script. Release 1.3's stages are built with their own thread counts, which the rules of release 1.4 do not change.
+     - The ECO rule's checksum test, seen to fail on a DEF with one byte changed.
+   * - G23
+     - low
+     - The script cleared dont_touch on the 15 used spares and on the clock leaf and set it again only on the tie nets, so a later repair could size a used spare or buffer the leaf.
+     - The used spares are set dont_touch after the ECO, and the leaf gets back the state that it had.
+     - The repair check, which would add no cell, and the frozen check of the next metal change.
+   * - G24
+     - low
+     - The patterns that found the leaf's partner registers also matched ``s_axi_rdata[30]``, ``s_axi_rdata[31]`` and ``cfg_init_fullness[10]`` to ``[14]``, so the specification's arrival ranges were off by up to 0.5 ps. The choice of leaf stands.
+     - The patterns match the registers exactly, and the ranges were measured again.
+     - ``make pairs-dropped-leaves``.
+   * - G25
+     - low
+     - The goal of 32 nets routed again is one run's figure: 31 planned nets and one neighbour (``_0032_``) that the router moved. A neighbour is held to no layer range, so a moved neighbour could take M5 to M7 and fail the frozen check, and a second moved neighbour fails the goal.
+     - The goal stays at 32 with its derivation in the specification, and the ECO runs with a pinned thread count (4), so that it repeats exactly. Both failures would be loud. Holding the neighbours of the island's window to M2 to M4 as well was not tried.
+     - The frozen check and the goal ``nets_rerouted`` in the sign-off of the ECO.

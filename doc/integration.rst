@@ -7,6 +7,28 @@ Every figure of the delivered layout below comes from run signoff-7 and from the
 
 Release 1.1 is release 1.0 with one register change: a write clears ``PEAK_FULLNESS`` (interface document, section Clearing PEAK_FULLNESS). It was made as an ECO on the routed database of release 1.0, which added 21 cells and routed 51 nets again, and moved no cell, pin or clock tree cell and no wire on M7 to M9. Its LEF abstract and its chain order file are those of release 1.0, byte for byte, and the clock insertion, skew, port budgets, drop and test procedures below hold for it unchanged (run peak-clear-1). Its GDS, netlist, SPEF, timing models and constraints are its own, built by ``make signoff`` from the ECO's database into ``build/peak_clear/handoff`` and read back as those of release 1.0.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with one register change made in metal alone: ``IRQ_STATUS`` bit 3 ``pairs_dropped`` and ``IRQ_ENABLE`` bit 3 (interface document, sections Register map and Setting pairs_dropped). A host that enables the bit gets ``reg_irq`` when the encoder drops pairs sent outside a slice. For the chip it changes no pin, no port, no bump, no outline and no cell of the base layers. The LEF abstract is release 1.3's, byte for byte. The GDS, netlist, SPEF, timing models and constraints by mode are new, and the chain order file has two more registers in chain 5.
+
+.. table:: What changes for the chip in release 1.4
+
+   ==========================  ==========================================  ==========================================
+   item                        release 1.3                                 release 1.4
+   ==========================  ==========================================  ==========================================
+   register map                ``IRQ_STATUS`` and ``IRQ_ENABLE`` bits 2:0  bits 3:0, bit 3 ``pairs_dropped``
+   pins, outline, bumps, LEF   as listed below                             the same
+   masks                       base layers and M1 to M9                    M1, V1, M2, V2, M3, V3 and M4 change; the
+                                                                           base layers, V4 to V8 and M5 to M9 are
+                                                                           release 1.3's
+   spare cells                 780 in 33 islands                           765; island ``i29`` keeps 5 of its 20
+   chain 5                     862 flops                                   864 flops
+   register clock at SS        395 to 402 ps                               395 to 402 ps
+   ==========================  ==========================================  ==========================================
+
+Software written for release 1.3 sees bit 3 of both registers read 0 there and is not affected, as long as it writes 0 to bit 3 of ``IRQ_ENABLE``. The spare cell list of release 1.4 lists only the spares that remain, with each island's nearest leaf of both clock trees and their arrivals at SS and FF against the registers within 25 um.
+
 Release 1.3
 -----------
 
