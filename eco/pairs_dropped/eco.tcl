@@ -117,6 +117,7 @@ set read_3 [net_of u_reg_block._2317_ A3 u_reg_block._1167_]
 set scan_in [net_of {u_reg_block.irq_status\[0\]$_DFF_P_} QN u_reg_block._0001_]
 set scan_enable [net_of {u_transform.coef_data\[100\]$_DFF_P_} SE net2623]
 set leaf [net_of {u_reg_block.irq_status\[2\]$_DFF_P_} CLK clknet_leaf_12__0002_]
+set leaf_untouchable [$leaf isDoNotTouch]
 $leaf setDoNotTouch 0
 
 # the two registers: pairs_dropped (status) and its enable, one after the
@@ -167,7 +168,9 @@ take xor2x1_0 [dict create A $status_read B $enable_read Y $either_read]
 take or2x2_1 [dict create A $read_3 B $either_read Y $read_3_new]
 move_pin u_reg_block._2317_ A3 $read_3_new
 
-# the ties keep their loads on the spares that remain, and these stay untouchable
+# the ties keep their loads on the spares that remain, and these stay
+# untouchable, as does the clock leaf if it was
+$leaf setDoNotTouch $leaf_untouchable
 foreach tie $tie_nets {
   if { [llength [$tie getITerms]] < 2 } {
     error "tie net [$tie getName] is left without a load"
@@ -199,6 +202,11 @@ dict for {name item} $touched {
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(DETAIL_TOP_LAYER) \
   -output_drc $dir/route_drc.rpt -verbose 1
+
+# the used spares are logic now, and keep their form for a later metal change
+foreach inst $used {
+  $inst setDoNotTouch 1
+}
 
 # no cell of release 1.3 is added, removed, moved, turned or resized
 set changed 0
