@@ -294,7 +294,7 @@ The plan of release 1.4 (specification, section Release 1.4) was reviewed agains
      - medium
      - The first bench patch only widened the read-back mask of ``IRQ_ENABLE``, so no run read bit 3 or judged ``reg_irq`` from it, and the proof judges the registers but not ``s_axi_rdata[3]``. A mutant that leaves bit 3 out of the read value at either address survives both.
      - The bench patch adds the cases of bit 3 to the existing runs: a count and a clear on one edge, clears with ``wstrb[0]`` or ``wdata[3]`` low, each reset alone with an access in the first cycle after it, and ``reg_irq`` with bit 3 enabled and masked, each followed by reads.
-     - The bench of the ECO's configuration, its coverage and mutants, and the bench runs that fail on release 1.3's RTL.
+     - Not yet covered: the bench patch holds only the wider read-back mask, and the cases of bit 3 are still to be written. The proof of bit 3 covers the registers and ``reg_irq``, not the read data.
    * - G21
      - medium
      - The ECO routes the whole clock leaf ``clknet_leaf_12__0002_`` again (28.9 to 33.1 um of wire, two more clock pins), and its 20 other sinks include hold paths from ``clk`` of the tightest kind. Release 1.3's ECO stage ended at 9.1 ps of hold at FF against its 9 ps margin, and nothing timed the leaf's sinks again.
