@@ -11,6 +11,7 @@ from content import extreme_lines, natural_lines, noise_lines, slice_words
 from decoder import StreamError, decode_stream, rebuild_pixels
 from encoder import (BUFFER_MAX, HIGH_MARK, MAX_QP, SLICE_WIDTH, SliceConfig, coded_size,
                      encode_stream, pack_pair, quantize_block, rgb_to_ycocg, transform_block)
+from irq_register import PAIRS_DROPPED, DroppedPair, IrqRegister, allowed_bits, counting_edges
 from line_store import check_permutation, check_slot_formula
 from peak_register import PeakRegister, PortBlock, allowed_values, edge_values, transaction_edges
 from rate_table import RateEntry, default_rate_table, hostile_rate_table, pack_entry
@@ -332,6 +333,118 @@ def check_peak_register(register=PeakRegister):
         len(fullness), reads, in_flight)
 
 
+def irq_sequence(register, edges):
+    """Steps a new register over edges of keyword inputs; returns the register, the reads and reg_irq
+    after each edge."""
+    irq = register()
+    reads = []
+    levels = []
+    for inputs in edges:
+        value = irq.edge(**inputs)
+        if value is not None:
+            reads.append(value)
+        levels.append(irq.irq)
+    return irq, reads, levels
+
+
+def irq_timeline(generator, register, test_mode):
+    """Dropped pairs, clears, register resets and reads at random clk edges. Each pair is counted on
+    one of its possible edges, and a pair taken in a core reset may be lost."""
+    step = 1 if test_mode else 2
+    end = 1200
+    pairs = []
+    counted = set()
+    for _ in range(generator.randrange(3, 30)):
+        accepted = generator.randrange(0, end - 20)
+        first, last = counting_edges(accepted, accepted % step == 0, test_mode)
+        pair = DroppedPair(first, last, generator.random() < 0.1)
+        pairs.append(pair)
+        if not (pair.maybe and generator.random() < 0.5):
+            counted.add(generator.choice((first, last)))
+    clears = sorted({generator.randrange(0, end) // step * step for _ in range(generator.randrange(0, 12))})
+    resets = []
+    held = set()
+    if not test_mode:
+        for _ in range(generator.randrange(0, 3)):
+            release = generator.randrange(40, end - 40)
+            ready = (release + generator.randrange(6, 14)) // 2 * 2
+            resets.append((release, ready))
+            held |= set(range(release - generator.randrange(10, 40), ready))
+    # no read is taken in a register reset, so none samples before the edge after the ready one
+    reads = {generator.randrange(0, end) // step * step for _ in range(40)} - set(clears) - held
+    reads = sorted(reads - {ready for _, ready in resets})
+    irq = register()
+    values = []
+    for edge in range(0, end + 20, step):
+        value = irq.edge(sets=(1 << PAIRS_DROPPED) if edge in counted else 0,
+                         clear=(1 << PAIRS_DROPPED, 0x1) if edge in clears else None,
+                         read=edge in reads, reset=edge in held)
+        if value is not None:
+            values.append((edge, value >> PAIRS_DROPPED & 1))
+    return pairs, clears, resets, values
+
+
+def check_irq_register(register=IrqRegister):
+    # each bit with a set and a clear on one edge and one edge apart
+    for bit in range(4):
+        flag = 1 << bit
+        set_bit = {"sets": flag}
+        clear_bit = {"clear": (flag, 0x1)}
+        read = {"read": True}
+        cases = (
+            ("set and clear on one edge", [set_bit, {}, dict(set_bit, **clear_bit), read], [flag]),
+            ("clear one edge before the set", [set_bit, {}, clear_bit, set_bit, read], [flag]),
+            ("clear one edge after the set", [set_bit, clear_bit, read], [0]),
+            ("read on the set's edge", [dict(set_bit, **read), read], [0, flag]),
+        )
+        for name, edges, wanted in cases:
+            _, reads, _ = irq_sequence(register, edges)
+            if reads != wanted:
+                return False, "bit %d, %s: reads %s, expected %s" % (bit, name, reads, wanted)
+
+    # clears without bit 3, without strobe 0, and with both
+    drop = 1 << PAIRS_DROPPED
+    edges = [{"sets": drop}, {"clear": (0xFFFFFFF7, 0xF)}, {"read": True}, {"clear": (0xFFFFFFFF, 0xE)},
+             {"read": True}, {"clear": (drop, 0x1)}, {"read": True}]
+    _, reads, _ = irq_sequence(register, edges)
+    if reads != [drop, drop, 0]:
+        return False, "clears without bit 3, without strobe 0 and with both read %s" % reads
+
+    # reg_irq one edge after the status and the enable, which only strobe 0 writes
+    edges = [{"sets": drop}, {"enable": (drop, 0x1)}, {}, {"enable": (0x7, 0x1)}, {}, {"enable": (drop, 0xE)}, {},
+             {"enable": (drop, 0x1)}, {}, {"clear": (drop, 0x1)}, {}]
+    irq, _, levels = irq_sequence(register, edges)
+    if levels != [0, 0, 1, 1, 0, 0, 0, 0, 1, 1, 0]:
+        return False, "reg_irq %s against enables 8, 7, 8 without strobe 0 and 8" % levels
+    irq.edge(enable=(0xFFFFFFFF, 0xF))
+    if irq.read_enable() != 0xF:
+        return False, "IRQ_ENABLE reads 0x%x after a write of 0xFFFFFFFF" % irq.read_enable()
+
+    # the register reset clears both registers and holds reg_irq low, and a set on a reset edge is lost
+    edges = [{"sets": drop}, {"enable": (drop, 0x1)}, {}, {"reset": True}, {"sets": drop, "reset": True},
+             {"reset": True}, {"read": True}, {"sets": drop}, {"read": True}]
+    irq, reads, levels = irq_sequence(register, edges)
+    if reads != [0, drop] or levels[3:] != [0] * 6 or irq.read_enable() != 0:
+        return False, "register reset: reads %s, reg_irq %s, IRQ_ENABLE %d" % (reads, levels, irq.read_enable())
+
+    # the port rule of the testbench holds every read of random timelines
+    generator = random.Random(17)
+    reads = 0
+    free = 0
+    for trial in range(300):
+        test_mode = trial % 5 == 0
+        pairs, clears, resets, values = irq_timeline(generator, register, test_mode)
+        for edge, value in values:
+            allowed = allowed_bits(pairs, clears, resets, edge)
+            reads += 1
+            free += len(allowed) > 1
+            if value not in allowed:
+                return False, "trial %d: read at edge %d gives %d, the port rule allows %s" % (
+                    trial, edge, value, sorted(allowed))
+    return True, "set and clear on one edge and one edge apart for bits 0 to 3, strobes, reg_irq, register reset, " \
+        "%d timeline reads in the port rule, %d with a pair in flight" % (reads, free)
+
+
 def main():
     errors = Errors()
     checks = [
@@ -342,6 +455,7 @@ def main():
         ("slice_starts", check_slice_starts),
         ("short_case", check_short_case),
         ("peak_register", check_peak_register),
+        ("irq_register", check_irq_register),
     ]
     failed = 0
     for name, check in checks:
