@@ -288,13 +288,13 @@ The plan of release 1.4 (specification, section Release 1.4) was reviewed agains
    * - G19
      - medium
      - The interface document said that a dropped pair is counted on the second ``clk_reg`` edge after its acceptance in functional and in test mode. In the RTL that holds only for a pair accepted on a ``clk_reg`` edge. Otherwise it is the third edge, and in test mode, where ``clk_reg`` is ``clk``, the two-cycle event is sampled twice and counted twice. A testbench written from the text fails on half the phases.
-     - The interface document gives the second or third edge by the phase of ``clk_reg``, and the double count in test mode, as in release 1.3.
+     - The interface document gives the second edge for a pair accepted on a ``clk_reg`` edge and the third otherwise, notes that the zero-delay simulation counts the second case one edge early, and gives the double count in test mode, as in release 1.3.
      - The bench cases of bit 3, which judge the bit at the ports against the reads of ``DROPPED_PAIRS``.
    * - G20
      - medium
      - The first bench patch only widened the read-back mask of ``IRQ_ENABLE``, so no run read bit 3 or judged ``reg_irq`` from it, and the proof judges the registers but not ``s_axi_rdata[3]``. A mutant that leaves bit 3 out of the read value at either address survives both.
      - The bench patch adds the cases of bit 3 to the existing runs: a count and a clear on one edge, clears with ``wstrb[0]`` or ``wdata[3]`` low, each reset alone with an access in the first cycle after it, and ``reg_irq`` with bit 3 enabled and masked, each followed by reads.
-     - Not yet covered: the bench patch holds only the wider read-back mask, and the cases of bit 3 are still to be written. The proof of bit 3 covers the registers and ``reg_irq``, not the read data.
+     - The runs ``slices``, ``resets``, ``tap`` and ``model`` of the bench of the ECO's configuration, which judge every read of ``IRQ_STATUS`` in bit 3 by the port rule and fail on release 1.3's RTL, and the reference model's check ``irq_register``. The ECO's configuration keeps release 1.3's coverage (99.7% of lines and branches) and mutants (29 of 30, 18 of 20).
    * - G21
      - medium
      - The ECO routes the whole clock leaf ``clknet_leaf_12__0002_`` again (28.9 to 33.1 um of wire, two more clock pins), and its 20 other sinks include hold paths from ``clk`` of the tightest kind. Release 1.3's ECO stage ended at 9.1 ps of hold at FF against its 9 ps margin, and nothing timed the leaf's sinks again.
