@@ -237,9 +237,9 @@ A write that meets a reset follows the table of resets below. If ``reg_rst_n`` e
 Setting pairs_dropped
 ^^^^^^^^^^^^^^^^^^^^^
 
-``IRQ_STATUS.pairs_dropped`` is set on the rising edge of ``clk_reg`` at which ``DROPPED_PAIRS`` counts a pair, so the bit is set on every edge at which the count grows. A pair that the encoder drops is counted on the second rising edge of ``clk_reg`` after the ``clk`` edge at which it is accepted at the pixel port if that edge is also an edge of ``clk_reg`` (``reg_phase`` high in the cycle that it ends), and on the third otherwise. The zero-delay simulation of the RTL counts the second case one ``clk_reg`` edge early, so a testbench accepts either edge there. In test mode, where ``clk_reg`` is ``clk``, each drop is sampled on two edges and counted twice, as in release 1.3. A write that clears the bit does so on the edge at which ``bvalid`` rises. If a pair is counted on that edge as well, the bit stays set. A read returns the bit as it stands before the edge at which ``rvalid`` rises, so a pair counted on the read's own edge is not in it. A read and a write that are both waiting at one edge are served read first.
+``IRQ_STATUS.pairs_dropped`` is set on the rising edge of ``clk_reg`` at which ``DROPPED_PAIRS`` counts a pair, so the bit is set on every edge at which the count grows. A pair that the encoder drops is counted on the second rising edge of ``clk_reg`` after the ``clk`` edge at which it is accepted at the pixel port if that edge is also an edge of ``clk_reg`` (``reg_phase`` high in the cycle that it ends), and on the third otherwise. The zero-delay simulation of the RTL counts the second case one ``clk_reg`` edge early, so a testbench accepts either edge there. In test mode, where ``clk_reg`` is ``clk``, each drop is sampled on two edges and counted twice, on the third and the fourth edge after its acceptance, as in release 1.3. A write that clears the bit does so on the edge at which ``bvalid`` rises. If a pair is counted on that edge as well, the bit stays set. A read returns the bit as it stands before the edge at which ``rvalid`` rises, so a pair counted on the read's own edge is not in it. A read and a write that are both waiting at one edge are served read first.
 
-Seen at the ports, a read of ``IRQ_STATUS`` therefore returns ``pairs_dropped`` as 1 exactly when a pair was counted at an edge at or after the later of the last clearing edge and the first edge after the register reset, and before the read's edge. A write with ``wstrb[0]`` low, or with bit 3 of ``wdata`` low, leaves the bit as it is.
+Seen at the ports, a read of ``IRQ_STATUS`` therefore returns ``pairs_dropped`` as 1 exactly when a pair was counted at an edge at or after the later of the last clearing edge and the first edge after the register reset, and before the read's edge. The register reset ends inside the block some cycles after ``reg_rst_n`` rises, so a pair counted between that rise and the first edge at which an AXI4-Lite ready output rises may or may not set the bit. A write with ``wstrb[0]`` low, or with bit 3 of ``wdata`` low, leaves the bit as it is.
 
 The register reset clears the bit and ``IRQ_ENABLE`` bit 3, holds ``reg_irq`` low and clears ``DROPPED_PAIRS``, and a pair counted while it lasts is lost from all three. The first access after the reset reads 0 in both bits unless a pair was counted after the reset ended. ``rst_n`` alone leaves both bits and ``DROPPED_PAIRS`` as they are. No pair is dropped while the core is in reset, and a pair accepted in the cycles before the core reset is either counted and sets the bit, or lost from both. After ``rst_n`` the encoder drops pairs until a slice start, and these set the bit.
 

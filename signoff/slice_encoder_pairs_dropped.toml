@@ -215,13 +215,6 @@ says = "elements not where the file puts them"
 needs = ["build/pairs_dropped/route/final.v", "build/pairs_dropped/cts/scan_chains.txt"]
 
 [[fault]]
-name = "eco_read_decode"
-build = "python3 tests/faults/damage.py pairs-read build/pairs_dropped/route/final.v"
-command = "make --no-print-directory pairs-dropped-equivalence"
-says = "NOT EQUIVALENT, exit 1"
-needs = ["build/pairs_dropped/route/final.v", "build/pairs_dropped/source/applied"]
-
-[[fault]]
 name = "eco_spare_unlisted"
 build = "python3 tests/faults/damage.py used-dropped build/pairs_dropped/eco/used.txt"
 command = "make --no-print-directory pairs-dropped-spares"

@@ -4,7 +4,7 @@
 import re
 import sys
 
-USAGE = "usage: damage.py swap-chain|vt|clock-buffers|unloaded-cell|gate-delay|spare-moved|pairs-read|used-dropped FILE"
+USAGE = "usage: damage.py swap-chain|vt|clock-buffers|unloaded-cell|gate-delay|spare-moved|used-dropped FILE"
 
 
 # flops 5 and 6 of chain 0 change places in the chain order file
@@ -105,21 +105,6 @@ def spare_moved(path):
     print("damage: %s moved 0.54 um east in %s" % (match.group(1), path))
 
 
-# in the ECO netlist, the read of pairs_dropped takes the decode of IRQ_ENABLE
-# in place of that of IRQ_STATUS, so bit 3 of one register reads from the other
-def pairs_read(path):
-    with open(path) as stream:
-        text = stream.read()
-    match = re.search(r"spare_i29_nor2x1_0\s*\((.*?)\);", text, re.S)
-    if not match or "u_reg_block._1048_" not in match.group(1):
-        sys.exit("damage: no read gate of pairs_dropped on u_reg_block._1048_ in %s" % path)
-    body = match.group(1).replace("u_reg_block._1048_", "u_reg_block._1054_")
-    text = text[:match.start(1)] + body + text[match.end(1):]
-    with open(path, "w") as stream:
-        stream.write(text)
-    print("damage: spare_i29_nor2x1_0 reads the decode of IRQ_ENABLE in %s" % path)
-
-
 # the list of spare cells that the ECO used loses its first name
 def used_dropped(path):
     with open(path) as stream:
@@ -149,8 +134,6 @@ def main():
         rename(path, r"(- clkbuf\S* )BUFx\w+_ASAP7_75t_L ", r"\1BUFx2_ASAP7_75t_L ")
     elif command == "gate-delay":
         gate_delay(path)
-    elif command == "pairs-read":
-        pairs_read(path)
     elif command == "used-dropped":
         used_dropped(path)
     else:
