@@ -193,4 +193,14 @@ pairs-dropped-handoff: $(PAIRS_CHAINS) $(PAIRS_USED)
 pairs-dropped-handoff-signed:
 	$(MAKE) --no-print-directory handoff-signed $(PAIRS_HANDOFF_VARS)
 
+# the chip places release 1.4 by release 1.3's abstract, so the two LEF views
+# must be equal byte for byte
+.PHONY: pairs-dropped-lef-check
+pairs-dropped-lef-check:
+	@for lef in $(BUILD)/handoff/$(DESIGN).lef $(PAIRS_BUILD)/handoff/$(DESIGN).lef; do \
+	  test -f $$lef || { echo "FAIL LEF check: no $$lef"; exit 1; }; done
+	@cmp -s $(BUILD)/handoff/$(DESIGN).lef $(PAIRS_BUILD)/handoff/$(DESIGN).lef \
+	  && echo "PASS LEF check: release 1.4's abstract is release 1.3's, $$(sha256sum < $(BUILD)/handoff/$(DESIGN).lef | cut -c1-12)" \
+	  || { echo "FAIL LEF check: release 1.4's abstract differs from release 1.3's"; exit 1; }
+
 endif
