@@ -13,3 +13,17 @@ slice_encoder,setup_slack_ns,0.059018
 slice_encoder,synth_cells,46926
 slice_encoder,timed_endpoints,86821
 slice_encoder,wire_length_um,345460
+slice_encoder_pairs_dropped,bench_cycles_per_block,8
+slice_encoder_pairs_dropped,cell_area_um2,7802.95
+slice_encoder_pairs_dropped,core_area_um2,25872.6
+slice_encoder_pairs_dropped,die_area_um2,27286.8
+slice_encoder_pairs_dropped,excepted_endpoints,3412
+slice_encoder_pairs_dropped,exceptions,58
+slice_encoder_pairs_dropped,hold_slack_ns,0.008589
+slice_encoder_pairs_dropped,max_delays_ns,9
+slice_encoder_pairs_dropped,period_ns,1
+slice_encoder_pairs_dropped,power_mw,48.8617
+slice_encoder_pairs_dropped,setup_slack_ns,0.059018
+slice_encoder_pairs_dropped,synth_cells,46993
+slice_encoder_pairs_dropped,timed_endpoints,86837
+slice_encoder_pairs_dropped,wire_length_um,345705
