@@ -27,7 +27,7 @@ Release 1.4 is release 1.3 with one register change made in metal alone: ``IRQ_S
    register clock at SS        395 to 402 ps                               395 to 402 ps
    ==========================  ==========================================  ==========================================
 
-Software written for release 1.3 sees bit 3 of both registers read 0 there and is not affected, as long as it writes 0 to bit 3 of ``IRQ_ENABLE``. The spare cell list of release 1.4 lists only the spares that remain, with each island's nearest leaf of both clock trees and their arrivals at SS and FF against the registers within 25 um.
+Software written for release 1.3 sees bit 3 of both registers read 0 there and is not affected, as long as it writes 0 to bit 3 of ``IRQ_ENABLE``. The spare cell list of release 1.4 lists only the spares that remain, with each island's nearest leaf of both clock trees and their arrivals at SS and FF against the registers within 25 um. The figures of release 1.4 come from its release run signoff-17.
 
 Release 1.3
 -----------
