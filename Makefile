@@ -285,16 +285,10 @@ signoff:
 	$(MAKE) -k check-floorplan clock-report slvt-share spare-check netsim equivalence mutant-proofs rule-proofs peak-clear-proof hold-census \
 	  picture-routed handoff FLOORPLAN_CHECK_DEF=$(ROUTE_DIR)/final.def; \
 	echo $$? > $(BUILD)/reports/checks.status
-	@mkdir -p $(PAIRS_BUILD)/reports; \
-	$(MAKE) -k pairs-dropped-checks pairs-dropped-handoff; \
-	echo $$? > $(PAIRS_BUILD)/reports/checks.status
 	@$(MAKE) --no-print-directory prune; echo $$? > $(BUILD)/reports/size.status
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/reports/signoff.status
-	signoff run $(PAIRS_CONFIG) $(SIGNOFF_FLAGS); echo $$? > $(PAIRS_BUILD)/reports/signoff.status
 	@$(MAKE) -k handoff-signed; echo $$? > $(BUILD)/reports/signed.status
-	@$(MAKE) -k pairs-dropped-handoff-signed; echo $$? > $(PAIRS_BUILD)/reports/signed.status
-	@statuses="$(addprefix $(BUILD)/reports/,checks.status size.status signoff.status signed.status) \
-	  $(addprefix $(PAIRS_BUILD)/reports/,checks.status signoff.status signed.status)"; \
+	@statuses="$(addprefix $(BUILD)/reports/,checks.status size.status signoff.status signed.status)"; \
 	for file in $$statuses; do echo "$$file: $$(cat $$file)"; done; \
 	exit $$(cat $$statuses | grep -cv '^0$$')
 
@@ -316,8 +310,6 @@ prune:
 	@find $(FLOW_RESULTS) -maxdepth 1 -type f ! -name 6_final.odb ! -name '*.sdc' ! -name clock_period.txt -delete 2>/dev/null || true
 	@rm -f $(addprefix $(ECO_DIR)/,$(addsuffix .odb,$(ECO_MODES))) $(ECO_DIR)/*.spef
 	@find $(BUILD)/reports -name '*.spef' -delete 2>/dev/null || true
-	@find $(PAIRS_FLOW_RESULTS) -maxdepth 1 -type f ! -name 6_final.odb ! -name '*.sdc' -delete 2>/dev/null || true
-	@find $(PAIRS_BUILD)/reports -name '*.spef' -delete 2>/dev/null || true
 	@mkdir -p $(dir $(PROJECT_SIZE))
 	@size=$$(du -smL --exclude=./$(BUILD_ROOT)/signoff/$(DESIGN) . | cut -f1); \
 	  echo "project size at sign-off $$size MB with the build and without the sign-off's own folder (limit $(PROJECT_SIZE_LIMIT_MB) MB)" | tee $(PROJECT_SIZE); \
@@ -360,5 +352,5 @@ include scripts/power_breakdown.mk
 # clock gates against their model under the bench
 include tests/gate_activity/gate_activity.mk
 
-# release 1.4, the metal-only ECO pairs_dropped, and the proof of its bit
-include eco/pairs_dropped.mk tests/pairs_dropped/pairs_dropped.mk
+# the proof of IRQ_STATUS bit 3 (pairs_dropped), release 1.4's function
+include tests/pairs_dropped/pairs_dropped.mk

@@ -3,7 +3,7 @@
 # own checks; equivalence of that netlist; early sign-off of the placed layout;
 # floorplan and scan rules; documents; the proofs of the clear of PEAK_FULLNESS
 # and of the rules that the mutant proofs assume; the clock gates against their
-# model; release 1.4's patches, the proof of its bit and its bench
+# model; the proof of IRQ_STATUS bit 3 (pairs_dropped)
 
 CI_DIR := $(BUILD)/ci
 CI_CORES ?= 8
@@ -12,19 +12,11 @@ GPL_CHECK_DIR := $(CI_DIR)/gpl
 
 .PHONY: ci ci-function gpl-check ci-equivalence ci-early ci-floorplan ci-docs
 ci: ci-docs ci-function mutant-proofs gpl-check ci-equivalence ci-early ci-floorplan peak-clear-proof rule-proofs gate-activity \
-    ci-pairs-dropped
+    pairs-dropped-proof
 	@echo "ci: every check passed"
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j $(CI_CORES)
-
-# the patches of release 1.4 must apply to release 1.3's sources, its bit must be
-# proved, and its bench must pass on the patched RTL
-CI_PAIRS_CHECKS ?= lock,design,bench
-
-.PHONY: ci-pairs-dropped
-ci-pairs-dropped: pairs-dropped-source pairs-dropped-proof
-	signoff run $(PAIRS_CONFIG) --only $(CI_PAIRS_CHECKS) --out $(CI_DIR)/pairs_dropped -j $(CI_CORES)
 
 # unconstrained endpoints, illegal macros and unconnected supplies stop the flow here;
 # a constraint that matches nothing already stops synthesis

@@ -1,11 +1,8 @@
-# proof of IRQ_STATUS bit 3 (pairs_dropped) and IRQ_ENABLE bit 3 on the patched
+# proof of IRQ_STATUS bit 3 (pairs_dropped) and IRQ_ENABLE bit 3 on the
 # reg_block of release 1.4, and its refutation on two variants of that block
 
-# PAIRS_SOURCE is defined only outside the ECO's own build folder
-ifneq ($(BUILD),$(PAIRS_BUILD))
-
 PAIRS_PROOF_DIR := $(BUILD)/proofs/pairs_dropped
-PAIRS_PROOF_RTL ?= $(PAIRS_SOURCE)/rtl/reg_block.sv
+PAIRS_PROOF_RTL ?= rtl/reg_block.sv
 PAIRS_PROOF_FILES := tests/pairs_dropped/pairs_dropped_check.sv tests/pairs_dropped/pairs_dropped.sby
 
 # one run in a folder of its own, patched for a variant
@@ -33,10 +30,8 @@ define pairs_proof
 endef
 
 .PHONY: pairs-dropped-proof
-pairs-dropped-proof: $(PAIRS_SOURCE)/applied
+pairs-dropped-proof: $(PAIRS_PROOF_RTL)
 	@rm -rf $(PAIRS_PROOF_DIR)
 	$(call pairs_proof,good,)
 	$(call pairs_proof,clear_wins,set_wins)
 	$(call pairs_proof,enable_unstrobed,enable_only_on_write)
-
-endif
