@@ -17,6 +17,12 @@ FLOW_SDC ?= constraints/func.sdc
 TEST_SDC ?= constraints/capture.sdc
 SDC_HELPER_DIR ?= /opt/signoff
 
+# the build is the 0.9 ns speed grade of release 1.5, signed off on its own
+# configuration (specification, section Release 1.5)
+SIGNOFF_NAME := $(DESIGN)_0p9
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_REPORT := $(BUILD_ROOT)/signoff/$(SIGNOFF_NAME)/report.json
+
 # cells barred from synthesis and repair: the platform's list, the flop without
 # a scan twin, scan flops (the swap places them), clock gates (the RTL places
 # them) and all RVT cells; the platform overwrites this list, so it is passed
@@ -286,7 +292,7 @@ signoff:
 	  picture-routed handoff FLOORPLAN_CHECK_DEF=$(ROUTE_DIR)/final.def; \
 	echo $$? > $(BUILD)/reports/checks.status
 	@$(MAKE) --no-print-directory prune; echo $$? > $(BUILD)/reports/size.status
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/reports/signoff.status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/reports/signoff.status
 	@$(MAKE) -k handoff-signed; echo $$? > $(BUILD)/reports/signed.status
 	@statuses="$(addprefix $(BUILD)/reports/,checks.status size.status signoff.status signed.status)"; \
 	for file in $$statuses; do echo "$$file: $$(cat $$file)"; done; \
@@ -311,7 +317,7 @@ prune:
 	@rm -f $(addprefix $(ECO_DIR)/,$(addsuffix .odb,$(ECO_MODES))) $(ECO_DIR)/*.spef
 	@find $(BUILD)/reports -name '*.spef' -delete 2>/dev/null || true
 	@mkdir -p $(dir $(PROJECT_SIZE))
-	@size=$$(du -smL --exclude=./$(BUILD_ROOT)/signoff/$(DESIGN) . | cut -f1); \
+	@size=$$(du -smL --exclude=./$(BUILD_ROOT)/signoff/$(SIGNOFF_NAME) . | cut -f1); \
 	  echo "project size at sign-off $$size MB with the build and without the sign-off's own folder (limit $(PROJECT_SIZE_LIMIT_MB) MB)" | tee $(PROJECT_SIZE); \
 	  test $$size -lt $(PROJECT_SIZE_LIMIT_MB) || { echo "FAIL project size $$size MB"; exit 1; }
 

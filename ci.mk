@@ -16,7 +16,7 @@ ci: ci-docs ci-function mutant-proofs gpl-check ci-equivalence ci-early ci-floor
 	@echo "ci: every check passed"
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j $(CI_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j $(CI_CORES)
 
 # unconstrained endpoints, illegal macros and unconnected supplies stop the flow here;
 # a constraint that matches nothing already stops synthesis
@@ -31,7 +31,7 @@ ci-equivalence: gpl-check
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(GPL_CHECK_DIR)/global.v
 
 ci-early: gpl-check
-	signoff run signoff/$(DESIGN).toml --early $(GPL_CHECK_DIR)/global.def --out $(CI_DIR)/early -j $(CI_CORES)
+	signoff run $(SIGNOFF_CONFIG) --early $(GPL_CHECK_DIR)/global.def --out $(CI_DIR)/early -j $(CI_CORES)
 
 ci-floorplan: gpl-check
 	$(PYTHON) scripts/check_floorplan --def $(GPL_CHECK_DIR)/global.def \

@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 900 [get_ports clk]
 create_clock -name tck -period 20000 [get_ports tap_tck]
 
 # clk_reg is created on the clock mux output because the tree builder fails on a generated clock at the
@@ -31,7 +31,7 @@ set_load 10 [all_outputs]
 # resets
 # rst_n and reg_rst_n are asynchronous and reach only reset synchronizers here, so each is bounded to one
 # clk period and has no hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # tap_trst_n clears the TAP asynchronously, so it is bounded like the other TAP inputs and has no hold check
 set_max_delay 8000 -ignore_clock_latency -from [get_ports tap_trst_n]
@@ -41,21 +41,21 @@ set_false_path -hold -from [get_ports tap_trst_n]
 # the BIST run request enters clk through a two-flop synchronizer, so the path to its first stage is
 # bounded to one clk period and has no hold check
 set request_sync [get_pins {u_tap_controller.u_request_synchronizer.first_stage*/D}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to $request_sync
+set_max_delay 900 -ignore_clock_latency -from [get_clocks tck] -to $request_sync
 set_false_path -hold -from [get_clocks tck] -to $request_sync
 # SCAN_CFG bits 1 and 2 are set before a test and then held, so their paths into the BIST controller and
 # the register block are bounded to one clk period without a hold check
 set scan_config [get_cells {u_tap_controller.scan_cfg[1]* u_tap_controller.scan_cfg[2]*}]
-set_max_delay 1000 -ignore_clock_latency -from $scan_config -to [get_clocks clk*]
+set_max_delay 900 -ignore_clock_latency -from $scan_config -to [get_clocks clk*]
 set_false_path -hold -from $scan_config -to [get_clocks clk*]
 # BIST done returns to tck through a two-flop synchronizer, bounded to one clk period without a hold check
 set done_sync [get_pins {u_tap_controller.u_done_synchronizer.first_stage*/D}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $done_sync
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to $done_sync
 set_false_path -hold -from [get_clocks clk] -to $done_sync
 # BIST_STATUS takes the pass flag and fail map only while the synchronized done is high, and they are
 # stable from the edge that raised done, so they get the same bound without a hold check
 set bist_result [get_cells {u_mbist.bist_pass* u_mbist.bist_fail_map*}]
-set_max_delay 1000 -ignore_clock_latency -from $bist_result -to [get_clocks tck]
+set_max_delay 900 -ignore_clock_latency -from $bist_result -to [get_clocks tck]
 set_false_path -hold -from $bist_result -to [get_clocks tck]
 
 # port budgets, counted from the mean clock arrival at the port registers
@@ -93,9 +93,9 @@ set_output_delay {*}$register -max 400 [get_ports reg_irq]
 set_output_delay {*}$register -min 0 [get_ports reg_irq]
 
 # scan
-set_input_delay {*}$core -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 450 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # TAP

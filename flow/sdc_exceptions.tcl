@@ -2,7 +2,7 @@
 # reads the pass flag and fail map only after the synchronized done, so the
 # path is bounded to one clk period and has no hold check
 set bist_result_pattern {u_mbist.bist_pass* u_mbist.bist_fail_map*}
-set ::bist_result_bound 1000
+set ::bist_result_bound 900
 
 # a register that the netlist edits after read_sdc (the scan swap destroys
 # and creates each flop) takes its exceptions along, so they are applied

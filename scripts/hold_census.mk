@@ -25,5 +25,5 @@ hold-census:
 	    || { tail -20 $(HOLD_CENSUS_DIR)/$$part.log; echo "FAIL hold census: $$part"; exit 1; }; \
 	done
 	$(PYTHON) scripts/hold_census --dir $(HOLD_CENSUS_DIR) --modes '$(HOLD_CENSUS_MODES)' \
-	  --margin $(HOLD_CENSUS_MARGIN) --logs $(HOLD_CENSUS_LOGS) --eco-logs $(ECO_DIR) --limits signoff/$(DESIGN).limits.toml \
+	  --margin $(HOLD_CENSUS_MARGIN) --logs $(HOLD_CENSUS_LOGS) --eco-logs $(ECO_DIR) --limits signoff/$(SIGNOFF_NAME).limits.toml \
 	  $(HOLD_CENSUS_LOG_FLAGS) --max-hold-buffers $(HOLD_BUFFER_LIMIT) --report $(HOLD_CENSUS_DIR)/census.txt

@@ -1,9 +1,9 @@
 # power and standard-cell area of a signed-off layout by class of cell and by unit
 # (scripts/power_breakdown.tcl, then scripts/power_breakdown)
 
-POWER_RUN ?= $(BUILD_ROOT)/signoff/$(DESIGN)
+POWER_RUN ?= $(BUILD_ROOT)/signoff/$(SIGNOFF_NAME)
 POWER_DEF ?= $(ROUTE_DIR)/final.def
-POWER_CONFIG ?= signoff/$(DESIGN).toml
+POWER_CONFIG ?= $(SIGNOFF_CONFIG)
 # layout.tsv of make hold-census on the same layout, if there is one
 POWER_CENSUS ?=
 POWER_DIR ?= $(BUILD)/reports/power_breakdown

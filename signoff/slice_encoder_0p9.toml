@@ -1,4 +1,5 @@
-include = ["signoff/slice_encoder.limits.toml", "signoff/power_sources.toml"]
+# the 0.9 ns speed grade of the slice encoder (specification, section Release 1.5)
+include = ["signoff/slice_encoder_0p9.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -47,13 +48,13 @@ name = ["reg_irq"]
 modes = ["func", "bist"]
 output_ns = [0.0, 0.40]
 
-# in capture the register domain runs on clk at 1.0 ns and the tester holds the AXI4-Lite ports and
+# in capture the register domain runs on clk at 0.9 ns and the tester holds the AXI4-Lite ports and
 # reads reg_irq only between captures, so they get half the clk period
 [[timing.port]]
 name = ["s_axi_*", "reg_irq"]
 modes = ["capture"]
-input_ns = [0.0, 0.50]
-output_ns = [0.0, 0.50]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
 
 # in shift the tester drives and strobes every pin with the scan timing, so the functional ports take the
 # scan ports' 4.0 ns on the 10 ns shift clock
@@ -68,8 +69,8 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func", "capture", "bist"]
-input_ns = [0.0, 0.50]
-output_ns = [0.0, 0.50]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
 
 # crossings and asynchronous inputs
 
