@@ -335,6 +335,10 @@ include handoff.mk
 
 # hold buffers by cause, and each hold check taken apart into skew and data path
 include scripts/hold_census.mk scripts/hold_trace.mk
+
+# setup endpoints under the release bar by unit and register group, at
+# placement and global route
+include scripts/setup_census.mk
 include scripts/register_census.mk
 
 # clock gate branches against the ungated registers, and cells that drive nothing

@@ -18,10 +18,12 @@ proc ungated { net clock_net } {
   return 0
 }
 
+# a gate's own delay buffers are left out: they belong to that gate, and the
+# trim of that gate destroys and makes them again while the list is in use
 proc clock_tree_nets { block clock_net } {
   set found {}
   foreach inst [$block getInsts] {
-    if { [string match BUF* [[$inst getMaster] getName]] } {
+    if { [string match BUF* [[$inst getMaster] getName]] && ![string match clkbuf_gate_delay_* [$inst getName]] } {
       set output [[$inst findITerm Y] getNet]
       if { $output ne "NULL" && [$output getSigType] eq "CLOCK" && [ungated $output $clock_net] } {
         lappend found [list $output $inst]

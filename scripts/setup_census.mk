@@ -1,0 +1,34 @@
+# setup census at placement and at global route: every endpoint under the
+# release bar of setup in func and capture at SS, by unit and by start and end
+# register group, with the worst path of each group pair taken apart
+# (scripts/setup_census.tcl, then scripts/setup_census)
+
+SETUP_CENSUS_DIR ?= $(BUILD)/reports/setup_census
+SETUP_CENSUS_MODES ?= func capture
+# the release bar of setup at sign-off, in ps
+SETUP_CENSUS_MARGIN ?= 25
+SETUP_CENSUS_THREADS ?= $(NUM_CORES)
+SETUP_CENSUS_STAGES ?= place grt
+SETUP_CENSUS_ENV = LIBS='$(call corner_libs,SS)' FLOW_DIR=flow LAYER_RC=flow/layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) MARGIN=$(SETUP_CENSUS_MARGIN) \
+  THREADS=$(SETUP_CENSUS_THREADS)
+
+# placement: ideal clocks and placement parasitics; global route: the built
+# tree and the global routes' parasitics
+setup_census_odb = $(if $(filter place,$(1)),$(PLACE_DIR)/placed.odb,$(ROUTE_DIR)/global.odb)
+setup_census_stage_env = ODB=$(call setup_census_odb,$(1)) PROPAGATED=$(if $(filter place,$(1)),0,1) \
+  GLOBAL_ROUTE=$(if $(filter place,$(1)),0,1) ROUTING_LAYER_ADJUSTMENT=$(call flow_setting,ROUTING_LAYER_ADJUSTMENT)
+
+.PHONY: setup-census
+setup-census:
+	@rm -rf $(SETUP_CENSUS_DIR) && mkdir -p $(SETUP_CENSUS_DIR)
+	@$(foreach stage,$(SETUP_CENSUS_STAGES),$(foreach mode,$(SETUP_CENSUS_MODES),\
+	  test -f $(call setup_census_odb,$(stage)) || { echo "FAIL setup census: no database $(call setup_census_odb,$(stage))"; exit 1; }; \
+	  $(SETUP_CENSUS_ENV) $(call setup_census_stage_env,$(stage)) MODE_SDC=constraints/$(mode).sdc \
+	    OUT=$(SETUP_CENSUS_DIR)/$(stage)_$(mode).tsv PAIRS=$(SETUP_CENSUS_DIR)/$(stage)_$(mode)_pairs.tsv \
+	    PATHS=$(SETUP_CENSUS_DIR)/$(stage)_$(mode)_paths.txt CLOCKS=$(SETUP_CENSUS_DIR)/$(stage)_$(mode)_clocks.tsv \
+	    $(TIMER) scripts/setup_census.tcl > $(SETUP_CENSUS_DIR)/$(stage)_$(mode).log 2>&1 \
+	    || { tail -20 $(SETUP_CENSUS_DIR)/$(stage)_$(mode).log; echo "FAIL setup census: $(stage) $(mode)"; exit 1; }; \
+	  grep -h "^setup census" $(SETUP_CENSUS_DIR)/$(stage)_$(mode).log \
+	    || { echo "FAIL setup census: $(stage) $(mode) wrote no summary"; exit 1; };))
+	$(PYTHON) scripts/setup_census --dir $(SETUP_CENSUS_DIR) --stages '$(SETUP_CENSUS_STAGES)' \
+	  --modes '$(SETUP_CENSUS_MODES)' --margin $(SETUP_CENSUS_MARGIN) --report $(SETUP_CENSUS_DIR)/census.txt
