@@ -264,7 +264,8 @@ flow_setting = $(subst $$$$,$$,$(shell sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' fl
 CLOCK_GATE_ENV = FLOW_DIR=flow CLOCK_GATE_TOLERANCE='$(CLOCK_GATE_TOLERANCE)' CLOCK_GATE_JUDGED='$(CLOCK_GATE_JUDGED)' \
   CLOCK_GATE_SPREAD='$(CLOCK_GATE_SPREAD)' \
   CLOCK_GATE_MASTERS='$(call flow_setting,CLOCK_GATE_MASTERS)' MACRO_CLOCK_GATES='$(call flow_setting,MACRO_CLOCK_GATES)' \
-  CLOCK_DIVIDER_INSTANCE='$(call flow_setting,CLOCK_DIVIDER_INSTANCE)' CLOCK_GATE_AIMS='$(call flow_setting,CLOCK_GATE_AIMS)'
+  CLOCK_DIVIDER_INSTANCE='$(call flow_setting,CLOCK_DIVIDER_INSTANCE)' CLOCK_REG_GATE='$(call flow_setting,CLOCK_REG_GATE)' \
+  CLOCK_GATE_AIMS='$(call flow_setting,CLOCK_GATE_AIMS)'
 
 # the latest register of clk_reg at SS is named above this level (ps), which warns and never fails
 CLOCK_REPORT_WATCH ?= clk_reg:410

@@ -4,7 +4,7 @@ create_clock -name tck -period 20000 [get_ports tap_tck]
 
 # clk_reg is created on the clock mux output because the tree builder fails on a generated clock at the
 # divider flop's own output. With test mode at 0 only the divided input of the mux is live.
-create_generated_clock -name clk_reg -source [get_ports clk] -divide_by 2 [get_pins {u_clock_reset.u_clock_mux.u_cell/Y}]
+create_generated_clock -name clk_reg -source [get_ports clk] -edges {1 2 5} [get_pins {u_clock_reset.u_clock_mux.u_cell/Y}]
 
 set_clock_uncertainty -setup 30 [get_clocks {clk clk_reg tck}]
 set_clock_uncertainty -hold 8 [get_clocks {clk clk_reg tck}]

@@ -177,12 +177,13 @@ proc balance_register_tree { block estimate } {
     $start [llength [delay_stages $block]] $lag]
 }
 
-# RTL clock gates, macro gates aside
+# RTL clock gates, macro gates and the gate that makes clk_reg aside
 proc rtl_clock_gates { block } {
   set gates {}
   foreach inst [$block getInsts] {
     if { [string match $::env(CLOCK_GATE_MASTERS) [[$inst getMaster] getName]]
-         && ![string match $::env(MACRO_CLOCK_GATES) [$inst getName]] } {
+         && ![string match $::env(MACRO_CLOCK_GATES) [$inst getName]]
+         && [$inst getName] ne $::env(CLOCK_REG_GATE) } {
       lappend gates $inst
     }
   }

@@ -120,6 +120,8 @@ export CLOCK_MUX_INSTANCE = u_clock_reset.u_clock_mux.u_cell
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CLOCK_DIVIDER_INSTANCE = u_clock_reset.divider_q$$_DFF_P_
+# the clock gate that passes clk on every other cycle as the divided clock
+export CLOCK_REG_GATE = u_clock_reset.u_reg_clock_gate.u_icg
 export MACRO_CLOCK_GATES = *.u_clock_gate.u_icg
 export CLOCK_GATE_MASTERS = ICG*
 export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L

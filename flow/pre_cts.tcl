@@ -1,12 +1,14 @@
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set divider [$block findInst $::env(CLOCK_DIVIDER_INSTANCE)]
+set reg_gate [$block findInst $::env(CLOCK_REG_GATE)]
 set mux [$block findInst $::env(CLOCK_MUX_INSTANCE)]
-if { $divider eq "NULL" || $mux eq "NULL" } {
-  utl::error FLW 940 "clock divider or clock mux not found"
+if { $divider eq "NULL" || $reg_gate eq "NULL" || $mux eq "NULL" } {
+  utl::error FLW 940 "clock divider, its clock gate or the clock mux not found"
 }
 
-# divider, its next-state gates and the bypass mux under the clk pin, at the root of the tree
+# divider, its next-state gates, the gate that passes every other clk cycle
+# and the bypass mux under the clk pin, at the root of the tree
 proc net_cells { net } {
   if { $net eq "NULL" } {
     return {}
@@ -14,7 +16,7 @@ proc net_cells { net } {
   return [lmap iterm [$net getITerms] { $iterm getInst }]
 }
 set divider_output [[$divider findITerm QN] getNet]
-set root_cells [list $divider $mux]
+set root_cells [list $divider $reg_gate $mux]
 foreach inst [concat [net_cells $divider_output] [net_cells [[$mux findITerm B1] getNet]]] {
   if { [lsearch -exact $root_cells $inst] < 0 && ![string match SDF* [[$inst getMaster] getName]] } {
     lappend root_cells $inst
@@ -47,9 +49,10 @@ foreach inst [$block getInsts] {
 puts "clock tree: $swapped_gates RTL clock gates on $::env(CLOCK_GATE_CELL)"
 detailed_placement
 
-# the divider clock and the mux's test input are taken off the net while the
-# tree is built, so that the tree builder leaves them at its root
-set ::clock_root_pins [list [$divider findITerm CLK] [$mux findITerm A1]]
+# the divider clock, its gate's clock and the mux's test input are taken off
+# the net while the tree is built, so that the tree builder leaves them at its
+# root
+set ::clock_root_pins [list [$divider findITerm CLK] [$reg_gate findITerm CLK] [$mux findITerm A1]]
 foreach iterm $::clock_root_pins {
   if { [$iterm getNet] ne $clock_net } {
     utl::error FLW 941 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on clk"
@@ -70,4 +73,4 @@ foreach inst [$block getInsts] {
     lappend ::macro_clock_gates $inst
   }
 }
-puts "clock tree: divider and mux at the root, [llength $::macro_clock_gates] macro clock gates held off the tree"
+puts "clock tree: divider, its gate and mux at the root, [llength $::macro_clock_gates] macro clock gates held off the tree"

@@ -23,6 +23,7 @@ module clock_reset (
   logic                        divider_clear_next;
   logic                        divider_q;
   logic                        divider_next;
+  logic                        clk_divided;
   logic [CORE_RESET_DELAY-1:0] core_reset_delay;
   logic                        core_reset_reg_q;
   logic                        reg_reset_n_held;
@@ -45,15 +46,28 @@ module clock_reset (
   assign divider_clear = divider_clear_prev & ~divider_clear_done;
   assign divider_clear_next = ~divider_hold & ~divider_clear_prev;
 
-  // divider
+  // divider: divider_next is high in the clk cycle that ends with a rising
+  // clk_reg edge
   assign divider_next = ~divider_clear & ~divider_q;
 
   always_ff @(posedge clk) begin
     divider_q <= divider_next;
   end
 
+  // The divided clock is clk passed by a clock gate on every other cycle, so
+  // that its edges are clk edges: a clk_reg register samples what the clk
+  // registers held before the edge, in simulation as in the timed layout.
+  // Its test input stays low, so that the gate never stands open under case
+  // analysis; in test mode the mux passes clk itself.
+  clock_gate u_reg_clock_gate (
+    .clk         (clk),
+    .enable      (divider_next),
+    .test_enable (1'b0),
+    .gated_clk   (clk_divided)
+  );
+
   clock_mux u_clock_mux (
-    .clk_func    (divider_q),
+    .clk_func    (clk_divided),
     .clk_test    (clk),
     .select_test (test_mode),
     .clk_out     (clk_reg)

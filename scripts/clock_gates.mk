@@ -12,6 +12,6 @@ clock-gates: $(CLOCK_GATES_DEF)
 	@status=0; $(foreach corner,SS TT FF,$(TIMING_ENV) CORNER=$(corner) LIBS='$(call corner_libs,$(corner))' \
 	  DEF=$< ROUTED=$(CLOCK_GATES_ROUTED) REPORT=$(CLOCK_GATES_REPORT) FLOW_DIR=flow \
 	  CLOCK_GATE_MASTERS='$(call clock_setting,CLOCK_GATE_MASTERS)' MACRO_CLOCK_GATES='$(call clock_setting,MACRO_CLOCK_GATES)' \
-	  CLOCK_DIVIDER_INSTANCE='$(call clock_setting,CLOCK_DIVIDER_INSTANCE)' \
+	  CLOCK_DIVIDER_INSTANCE='$(call clock_setting,CLOCK_DIVIDER_INSTANCE)' CLOCK_REG_GATE='$(call clock_setting,CLOCK_REG_GATE)' \
 	  $(TIMER) scripts/clock_gates.tcl > $(BUILD)/reports/clock_gates_$(corner).log 2>&1 || status=1;) \
 	cat $(CLOCK_GATES_REPORT); exit $$status

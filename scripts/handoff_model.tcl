@@ -9,16 +9,16 @@ if { $flat } {
 }
 
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 900 [get_ports clk]
 create_clock -name tck -period 20000 [get_ports tap_tck]
 
 # The model has only the clk pin, and the arcs of its register ports carry the divider and the register
 # tree. Around the model clk_reg is a second clock on the clk port, and the crossings between the two,
 # which the model cannot tell apart, are left out.
 if { $flat } {
-  create_generated_clock -name clk_reg -source [get_ports clk] -divide_by 2 [get_pins {u_clock_reset.u_clock_mux.u_cell/Y}]
+  create_generated_clock -name clk_reg -source [get_ports clk] -edges {1 2 5} [get_pins {u_clock_reset.u_clock_mux.u_cell/Y}]
 } else {
-  create_clock -name clk_reg -period 2000 -add [get_ports clk]
+  create_clock -name clk_reg -period 1800 -waveform {0 450} -add [get_ports clk]
   set_false_path -from [get_clocks clk] -to [get_clocks clk_reg]
   set_false_path -from [get_clocks clk_reg] -to [get_clocks clk]
 }

@@ -5,7 +5,7 @@
 
 GATE_DIR ?= $(BUILD)/gate_activity
 GATE_TESTS ?= workload slices stalls resets
-GATE_COUNT ?= 32
+GATE_COUNT ?= 33
 GATE_MUTANT ?= tests/mutants/datapath_gate.patch
 GATE_CLOSED ?= tests/gate_activity/datapath_closed.patch
 GATE_BENCH = $(sort $(wildcard tb/models/*.sv)) $(1) tb/slice_encoder_ref_pkg.sv tb/slice_encoder_tb.sv \
