@@ -150,6 +150,7 @@ export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_L -max
 export SKIP_CTS_REPAIR_TIMING = 1
 export MODE_SDC = $(FLOW_SDC)
 export CAPTURE_SDC = $(TEST_SDC)
+export BIST_ACTIVE_PIN = u_mbist.u_bist_active_buf/Y
 # capture repair aims past sign-off's extraction, which left one path 1.7 ps short at 60
 export CAPTURE_SETUP_MARGIN = 80
 export SETUP_SLACK_MARGIN = 10

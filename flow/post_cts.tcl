@@ -54,11 +54,15 @@ detailed_placement
 global_connect
 source $::env(FLOW_DIR)/scan_reorder.tcl
 
-# port budgets now count from the built tree
+# port budgets now count from the built tree. The memory test's paths to the
+# macros are timed beside the functional ones at the same period, else the
+# functional repair, which gives spare slack back for power, undoes what the
+# capture repair did on them (91 ps short in capture at global route)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/sdc_exceptions.tcl
+unset_case_analysis [get_pins $::env(BIST_ACTIVE_PIN)]
 estimate_parasitics -placement
 
 repair_timing_helper
@@ -74,6 +78,7 @@ repair_timing_helper -setup -setup_margin $::env(CAPTURE_SETUP_MARGIN)
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/sdc_exceptions.tcl
+unset_case_analysis [get_pins $::env(BIST_ACTIVE_PIN)]
 estimate_parasitics -placement
 repair_timing_helper
 

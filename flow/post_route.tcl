@@ -23,6 +23,7 @@ global_route -end_incremental
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/sdc_exceptions.tcl
+unset_case_analysis [get_pins $::env(BIST_ACTIVE_PIN)]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing_helper {*}$::env(GRT_HOLD_REPAIR_ARGS)
