@@ -289,8 +289,8 @@ slvt-share: $(ROUTE_DIR)/final.def
 signoff:
 	$(MAKE) gds
 	@mkdir -p $(BUILD)/reports; \
-	$(MAKE) -k check-floorplan clock-report slvt-share spare-check netsim equivalence mutant-proofs rule-proofs peak-clear-proof hold-census \
-	  picture-routed handoff FLOORPLAN_CHECK_DEF=$(ROUTE_DIR)/final.def; \
+	$(MAKE) -k check-floorplan clock-report slvt-share spare-check netsim equivalence mutant-proofs rule-proofs peak-clear-proof \
+	  pairs-dropped-proof edge-test hold-census picture-routed handoff lef-check FLOORPLAN_CHECK_DEF=$(ROUTE_DIR)/final.def; \
 	echo $$? > $(BUILD)/reports/checks.status
 	@$(MAKE) --no-print-directory prune; echo $$? > $(BUILD)/reports/size.status
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/reports/signoff.status
@@ -365,3 +365,6 @@ include tests/gate_activity/gate_activity.mk
 
 # the proof of IRQ_STATUS bit 3 (pairs_dropped), release 1.4's function
 include tests/pairs_dropped/pairs_dropped.mk
+
+# the clk to clk_reg edges of a dropped pair and of a PEAK_FULLNESS read
+include tests/edges/edges.mk

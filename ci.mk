@@ -3,7 +3,7 @@
 # own checks; equivalence of that netlist; early sign-off of the placed layout;
 # floorplan and scan rules; documents; the proofs of the clear of PEAK_FULLNESS
 # and of the rules that the mutant proofs assume; the clock gates against their
-# model; the proof of IRQ_STATUS bit 3 (pairs_dropped)
+# model; the proof of IRQ_STATUS bit 3 (pairs_dropped); the clock edge test
 
 CI_DIR := $(BUILD)/ci
 CI_CORES ?= 8
@@ -12,7 +12,7 @@ GPL_CHECK_DIR := $(CI_DIR)/gpl
 
 .PHONY: ci ci-function gpl-check ci-equivalence ci-early ci-floorplan ci-docs
 ci: ci-docs ci-function mutant-proofs gpl-check ci-equivalence ci-early ci-floorplan peak-clear-proof rule-proofs gate-activity \
-    pairs-dropped-proof
+    pairs-dropped-proof edge-test
 	@echo "ci: every check passed"
 
 ci-function:
@@ -41,7 +41,7 @@ ci-floorplan: gpl-check
 
 ci-docs:
 	$(PYTHON) scripts/check_docs doc/*.rst tb/README.rst model/README.rst tests/netlist/README.rst tests/faults/README.rst \
-	  tests/mutants/README.rst tests/rules/README.rst
+	  tests/mutants/README.rst tests/rules/README.rst tests/edges/README.rst
 
 # early static drop on a placed layout with the workload's power estimate
 DROP_ODB ?= $(BUILD)/cts/cts.odb

@@ -122,7 +122,7 @@ Register interface
    ``reg_irq``         out        1      clk_reg      400 ps
    ==================  =========  =====  ===========  =========================================
 
-The register interface is an AXI4-Lite slave with a 12-bit byte address and 32-bit data. ``clk_reg`` is ``clk`` divided by two inside the block, and every AXI4-Lite port is sampled and driven on its rising edge. ``reg_phase`` is high in each ``clk`` cycle that ends with a rising edge of ``clk_reg``, so a master on ``clk`` sees a transfer only at the end of a cycle in which ``reg_phase``, the valid and the ready are all high. Its inputs must be stable over both ``clk`` cycles of a ``clk_reg`` cycle. In test mode ``clk_reg`` is ``clk`` itself and ``reg_phase`` carries no meaning.
+The register interface is an AXI4-Lite slave with a 12-bit byte address and 32-bit data. ``clk_reg`` is ``clk`` divided by two inside the block, and every AXI4-Lite port is sampled and driven on its rising edge. Each rising edge of ``clk_reg`` is a rising edge of ``clk``, and its high phase is the first half of that ``clk`` cycle. ``reg_phase`` is high in each ``clk`` cycle that ends with a rising edge of ``clk_reg``, so a master on ``clk`` sees a transfer only at the end of a cycle in which ``reg_phase``, the valid and the ready are all high. Its inputs must be stable over both ``clk`` cycles of a ``clk_reg`` cycle. In test mode ``clk_reg`` is ``clk`` itself and ``reg_phase`` carries no meaning.
 
 The slave handles one transaction at a time. A write takes place once both its address and its data have been received, and its response follows. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``). While ``SCAN_CFG`` bit 2 of the TAP is set, the ready outputs stay low.
 
@@ -214,7 +214,7 @@ Clearing ``CONTROL.enable`` during a slice lets that slice finish, after which `
 Clearing PEAK_FULLNESS
 ^^^^^^^^^^^^^^^^^^^^^^
 
-A write to ``PEAK_FULLNESS`` clears it on the rising edge of ``clk_reg`` at which ``bvalid`` rises, whenever ``bready`` follows. Inside the block the clear wins over a block recorded on that edge, so every block recorded up to that edge is left out and every block recorded after it counts. Blocks are recorded in block order, so the blocks that count are all those from one block onwards. A read returns the register as it stands on the rising edge of ``clk_reg`` at which ``rvalid`` rises. A read and a write that are both waiting at one ``clk_reg`` edge are served read first, so the read returns the value before the clear. A read whose address handshake follows the write's response returns the value after the clear.
+A write to ``PEAK_FULLNESS`` clears it on the rising edge of ``clk_reg`` at which ``bvalid`` rises, whenever ``bready`` follows. Inside the block the clear wins over a block recorded on that edge, so every block recorded up to that edge is left out and every block recorded after it counts. Blocks are recorded in block order, so the blocks that count are all those from one block onwards. A read returns the register as it stands just before the rising edge of ``clk_reg`` at which ``rvalid`` rises. A read and a write that are both waiting at one ``clk_reg`` edge are served read first, so the read returns the value before the clear. A read whose address handshake follows the write's response returns the value after the clear.
 
 A block is recorded some time after the acceptance of its last pair and before the transfer of the ``enc_data`` word that holds its first bit. Neither interval has a bound in cycles, since the line store and the rate buffer stall with the link. Seen at the ports, a read after a clear therefore counts the blocks as follows, with the clearing edge and the read's edge as defined above:
 
@@ -230,14 +230,14 @@ A block is recorded some time after the acceptance of its last pair and before t
    free        every other block, which is in flight at the clear or at the read
    ==========  ========================================================================================
 
-The read returns the highest F_m of the blocks that count, or 0 if none counts, or F_m of a free block that is higher. The first cycle of a core reset acts as a clear, and a read with no clear or core reset before it follows the same rule from the core reset. While the encoder is stopped no block is in flight, so a read has exactly one value. A block recorded on the read's own edge is free, because the zero-delay simulation of the RTL gives it to the read while the timed layout does not.
+The read returns the highest F_m of the blocks that count, or 0 if none counts, or F_m of a free block that is higher. The first cycle of a core reset acts as a clear, and a read with no clear or core reset before it follows the same rule from the core reset. While the encoder is stopped no block is in flight, so a read has exactly one value. A block recorded on the read's own edge is not in the read. Up to release 1.4 the zero-delay simulation of the RTL gave such a block to the read while the timed layout did not, and the outcome was left free; since release 1.5 ``clk_reg`` is made by a clock gate and both agree.
 
 A write that meets a reset follows the table of resets below. If ``reg_rst_n`` ends a write before its response, whether the register was cleared is free, and the host must write it again. ``rst_n`` clears the register by itself, so a write during a core reset or in its first cycles leaves 0.
 
 Setting pairs_dropped
 ^^^^^^^^^^^^^^^^^^^^^
 
-``IRQ_STATUS.pairs_dropped`` is set on the rising edge of ``clk_reg`` at which ``DROPPED_PAIRS`` counts a pair, so the bit is set on every edge at which the count grows. A pair that the encoder drops is counted on the second rising edge of ``clk_reg`` after the ``clk`` edge at which it is accepted at the pixel port if that edge is also an edge of ``clk_reg`` (``reg_phase`` high in the cycle that it ends), and on the third otherwise. The zero-delay simulation of the RTL counts the second case one ``clk_reg`` edge early, so a testbench accepts either edge there. In test mode, where ``clk_reg`` is ``clk``, each drop is sampled on two edges and counted twice, on the third and the fourth edge after its acceptance, as in release 1.3. A write that clears the bit does so on the edge at which ``bvalid`` rises. If a pair is counted on that edge as well, the bit stays set. A read returns the bit as it stands before the edge at which ``rvalid`` rises, so a pair counted on the read's own edge is not in it. A read and a write that are both waiting at one edge are served read first.
+``IRQ_STATUS.pairs_dropped`` is set on the rising edge of ``clk_reg`` at which ``DROPPED_PAIRS`` counts a pair, so the bit is set on every edge at which the count grows. A pair that the encoder drops is counted on the second rising edge of ``clk_reg`` after the ``clk`` edge at which it is accepted at the pixel port if that edge is also an edge of ``clk_reg`` (``reg_phase`` high in the cycle that it ends), and on the third otherwise. Up to release 1.4 the zero-delay simulation of the RTL counted the second case one ``clk_reg`` edge early and the outcome was left to either edge; since release 1.5 the simulation and the timed layout both count it on the third. In test mode, where ``clk_reg`` is ``clk``, each drop is sampled on two edges and counted twice, on the third and the fourth edge after its acceptance, as in release 1.3. A write that clears the bit does so on the edge at which ``bvalid`` rises. If a pair is counted on that edge as well, the bit stays set. A read returns the bit as it stands before the edge at which ``rvalid`` rises, so a pair counted on the read's own edge is not in it. A read and a write that are both waiting at one edge are served read first.
 
 Seen at the ports, a read of ``IRQ_STATUS`` therefore returns ``pairs_dropped`` as 1 exactly when a pair was counted at an edge at or after the later of the last clearing edge and the first edge after the register reset, and before the read's edge. The register reset ends inside the block some cycles after ``reg_rst_n`` rises, so a pair counted between that rise and the first edge at which an AXI4-Lite ready output rises may or may not set the bit. A write with ``wstrb[0]`` low, or with bit 3 of ``wdata`` low, leaves the bit as it is.
 
