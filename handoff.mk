@@ -314,3 +314,22 @@ handoff-reference:
 	$(PYTHON) scripts/handoff_reference $(HANDOFF_REFERENCE) --constraints $(HANDOFF_DIR)/constraints \
 	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_REFERENCE_CORNERS) $(addprefix --group ,$(HANDOFF_PORT_GROUPS)) \
 	  > $(HANDOFF_REFERENCE)/table.txt; status=$$?; cat $(HANDOFF_REFERENCE)/table.txt; exit $$status
+
+# The chip keeps the slot of releases 1.2 to 1.4, so the abstract must be
+# release 1.3's byte for byte. Its checksum was taken from a rebuild of commit
+# 4b3439a (make gds clock-report handoff), whose final DEF is that of run
+# signoff-15. A copy with one coordinate of pix_valid changed must fail.
+HANDOFF_LEF_REFERENCE ?= 062b865e55447309d791fdd35c8aae450c5957b1ef270c97be22b70e952b25c8
+
+.PHONY: lef-check
+lef-check:
+	@test -f $(HANDOFF_DIR)/slice_encoder.lef || { echo "FAIL LEF check: no $(HANDOFF_DIR)/slice_encoder.lef"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)
+	@sed '/^  PIN pix_valid$$/,/^  END pix_valid$$/s/RECT  *0 /RECT 0 1/' $(HANDOFF_DIR)/slice_encoder.lef > $(HANDOFF_WORK)/pin_moved.lef
+	@test "$$(sha256sum < $(HANDOFF_WORK)/pin_moved.lef | cut -d' ' -f1)" != "$(HANDOFF_LEF_REFERENCE)" \
+	  && ! cmp -s $(HANDOFF_WORK)/pin_moved.lef $(HANDOFF_DIR)/slice_encoder.lef \
+	  || { echo "FAIL LEF check: a copy with pix_valid changed passes"; exit 1; }
+	@sum=$$(sha256sum < $(HANDOFF_DIR)/slice_encoder.lef | cut -d' ' -f1); \
+	  test "$$sum" = "$(HANDOFF_LEF_REFERENCE)" \
+	  && echo "PASS LEF check: the abstract is release 1.3's, $$(echo $$sum | cut -c1-12), and a copy with pix_valid changed fails" \
+	  || { echo "FAIL LEF check: the abstract ($$(echo $$sum | cut -c1-12)) differs from release 1.3's ($$(echo $(HANDOFF_LEF_REFERENCE) | cut -c1-12))"; exit 1; }

@@ -389,6 +389,59 @@ proc set_gate_delay { block gate count } {
   }
 }
 
+# the pin of a gate's delay chain, or of the gate itself, that a tree net drives
+proc chain_input { gate } {
+  set pin [$gate findITerm CLK]
+  while { 1 } {
+    set driver [net_driver [$pin getNet]]
+    if { $driver eq "NULL" || ![string match clkbuf_gate_delay_* [$driver getName]] } {
+      return $pin
+    }
+    set pin [$driver findITerm A]
+  }
+}
+
+# moves a pin to a nearby tree net whose driver arrives within twice the
+# gate's worse offset, if that brings the gate nearer its aim; a new wire to
+# another net is estimated less well than a buffer, so a move must gain more
+# than that error: at 0.9 ns a move that gained 1.9 ps on the estimate landed
+# 13 ps further off once routed
+proc move_to_tree_net { block gate pin tree_nets reference best estimate } {
+  set current [$pin getNet]
+  set current_driver [net_driver $current]
+  if { $current_driver eq "NULL" } {
+    return $best
+  }
+  set current_arrival [get_property [get_pins [$current_driver getName]/Y] arrival_max_rise]
+  lassign [[$pin getInst] getLocation] x0 y0
+  set candidates {}
+  foreach item $tree_nets {
+    lassign $item net driver
+    set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+    lassign [$driver getLocation] x y
+    set distance [expr { double(abs($x - $x0) + abs($y - $y0)) / [$block getDbUnitsPerMicron] }]
+    set shift [expr { $arrival + $::env(MACRO_CLOCK_WIRE_DELAY) * $distance - $current_arrival }]
+    if { $net ne $current && abs($shift) < 2 * [lindex $best 0] } {
+      lappend candidates [list [expr { abs($shift + [lindex $best 1]) }] $net]
+    }
+  }
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+    set previous [$pin getNet]
+    $pin disconnect
+    $pin connect [lindex $candidate 1]
+    {*}$estimate
+    set trial [gate_offsets $gate [scene_means $reference]]
+    if { [lindex $trial 0] < [lindex $best 0] - $::env(CLOCK_GATE_MOVE_GAIN) } {
+      set best $trial
+    } else {
+      $pin disconnect
+      $pin connect $previous
+      {*}$estimate
+    }
+  }
+  return $best
+}
+
 # the tree builder balances a gated branch at one corner only, so each RTL
 # gate is trimmed at both: its clock pin may move to a nearby net of the
 # ungated tree, and then delay buffers ahead of the gate and the size of the
@@ -423,37 +476,7 @@ proc balance_rtl_gates { block estimate } {
       set best $start
       set clock_pin [$gate findITerm CLK]
 
-      # nearby tree nets whose driver arrives within twice the worse offset
-      set current [$clock_pin getNet]
-      set current_driver [net_driver $current]
-      set candidates {}
-      if { $current_driver ne "NULL" } {
-        set current_arrival [get_property [get_pins [$current_driver getName]/Y] arrival_max_rise]
-        lassign [$gate getLocation] x0 y0
-        foreach item $tree_nets {
-          lassign $item net driver
-          set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-          lassign [$driver getLocation] x y
-          set distance [expr { double(abs($x - $x0) + abs($y - $y0)) / [$block getDbUnitsPerMicron] }]
-          set shift [expr { $arrival + $::env(MACRO_CLOCK_WIRE_DELAY) * $distance - $current_arrival }]
-          if { $net ne $current && abs($shift) < 2 * [lindex $start 0] } {
-            lappend candidates [list [expr { abs($shift + [lindex $start 1]) }] $net]
-          }
-        }
-      }
-      foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
-        set previous [$clock_pin getNet]
-        $clock_pin disconnect
-        $clock_pin connect [lindex $candidate 1]
-        {*}$estimate
-        set trial [gate_offsets $gate [scene_means $reference]]
-        if { [lindex $trial 0] < [lindex $best 0] } {
-          set best $trial
-        } else {
-          $clock_pin disconnect
-          $clock_pin connect $previous
-        }
-      }
+      set best [move_to_tree_net $block $gate $clock_pin $tree_nets $reference $best $estimate]
 
       # delay buffers and sizes together. The buffers behind the gate are
       # never made weaker than the tree builder left them: a weak buffer at
@@ -493,6 +516,12 @@ proc balance_rtl_gates { block estimate } {
       }
       {*}$estimate
       set final [gate_offsets $gate [scene_means $reference]]
+
+      # a delay buffer is a coarse step (about 30 ps at SS), so the chain's
+      # input may move to another tree net as well, for the step between
+      if { $count > 0 } {
+        set final [move_to_tree_net $block $gate [chain_input $gate] $tree_nets $reference $final $estimate]
+      }
       puts [format "clock tree: %s aimed %+.1f ps from the ungated mean, off the aim by %+.1f ps (%s) and %+.1f ps (%s),\
         before the trim %+.1f and %+.1f ps; %d delay buffers, %s behind it" \
         [$gate getName] [gate_aim $gate] [lindex $final 1] [lindex $::env(CORNERS) 0] [lindex $final 2] [lindex $::env(CORNERS) 1] \

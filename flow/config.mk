@@ -51,8 +51,9 @@ export MACRO_ROWS_HALO_Y = 1
 export POST_TAPCELL_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_ENABLE_PORT = scan_en
 
-# power grid and bumps
+# power grid and bumps; the buffers that the constraints name are held
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export CASE_ANALYSIS_CELLS = u_tap_controller.u_test_mode_buf u_mbist.u_bist_active_buf
 export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 
 # spare cell islands, placed firm after the power grid and before global
@@ -128,17 +129,23 @@ export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_DELAY_MAX_STAGES = 16
 export CLOCK_TEST_MODE_LAG = 20
-# delay buffers that the trim of an RTL clock gate may put ahead of it
+# delay buffers that the trim of an RTL clock gate may put ahead of it, and
+# the least gain (ps) for which it moves a gate to another tree net
 export CLOCK_GATE_DELAY_MAX_STAGES = 2
+export CLOCK_GATE_MOVE_GAIN = 3
 # Each line store block stage feeds the next with no logic between, down to
 # the block former, and most of those hold checks sat 0 to 8 ps under the
 # margin with the branches at the same mean. The stages are therefore aimed
 # later in steps along the pipeline; the SRAM outputs that load the first
 # stages launch about 40 ps early and have slack to spare. The trim lands
 # these branches 6 to 8 ps short of the aim at FF, so the first stages are
-# aimed at 18 ps to sit about 10 ps late there.
+# aimed at 18 ps to sit about 10 ps late there. At 0.9 ns the tree builder
+# leaves the data path branch 17 ps early at SS, and a delay buffer (30 ps)
+# put it 13 ps late, so that the block stages aimed later still behind it
+# reached 356 ps against the limit of 350; the branch is aimed 10 ps early,
+# where the trim keeps it without the buffer.
 export CLOCK_GATE_AIMS = u_line_store.u_stage_first_gate.u_icg 18 u_line_store.u_stage_above_gate.u_icg 18 \
-  u_line_store.u_block_output_gate.u_icg 6
+  u_line_store.u_block_output_gate.u_icg 6 u_datapath_gate.u_icg -10
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 # macro clocks aim this many ps ahead of the mean register, counting 0.6 ps
 # a micron for the wire to the chosen tree net
@@ -153,7 +160,10 @@ export CAPTURE_SDC = $(TEST_SDC)
 export BIST_ACTIVE_PIN = u_mbist.u_bist_active_buf/Y
 # capture repair aims past sign-off's extraction, which left one path 1.7 ps short at 60
 export CAPTURE_SETUP_MARGIN = 80
-export SETUP_SLACK_MARGIN = 10
+# setup is repaired past the 25 ps bar of sign-off on estimated wires: with
+# 10 ps the row-two adders of the transform sat at 21 to 22 ps at global route
+# at 0.9 ns, short of the bar until the ECO stage
+export SETUP_SLACK_MARGIN = 30
 # hold is padded to 8 ps on estimated wires: sign-off's extraction has read up
 # to 2 ps less, and the other 6 ps cover what hold inside a block loses in flat
 # timing at the top (4 to 6 ps)

@@ -9,8 +9,9 @@ SETUP_CENSUS_MODES ?= func capture
 SETUP_CENSUS_MARGIN ?= 25
 SETUP_CENSUS_THREADS ?= $(NUM_CORES)
 SETUP_CENSUS_STAGES ?= place grt
+SETUP_CENSUS_END_CELLS ?=
 SETUP_CENSUS_ENV = LIBS='$(call corner_libs,SS)' FLOW_DIR=flow LAYER_RC=flow/layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) MARGIN=$(SETUP_CENSUS_MARGIN) \
-  THREADS=$(SETUP_CENSUS_THREADS)
+  THREADS=$(SETUP_CENSUS_THREADS) END_CELLS='$(SETUP_CENSUS_END_CELLS)'
 
 # placement: ideal clocks and placement parasitics; global route: the built
 # tree and the global routes' parasitics
@@ -32,3 +33,10 @@ setup-census:
 	    || { echo "FAIL setup census: $(stage) $(mode) wrote no summary"; exit 1; };))
 	$(PYTHON) scripts/setup_census --dir $(SETUP_CENSUS_DIR) --stages '$(SETUP_CENSUS_STAGES)' \
 	  --modes '$(SETUP_CENSUS_MODES)' --margin $(SETUP_CENSUS_MARGIN) --report $(SETUP_CENSUS_DIR)/census.txt
+
+# every path into the rate control loop's registers and its table, with the
+# worst of each register group pair: the loop's budget stage by stage
+.PHONY: rate-loop-census
+rate-loop-census:
+	$(MAKE) --no-print-directory setup-census SETUP_CENSUS_DIR=$(BUILD)/reports/rate_loop SETUP_CENSUS_STAGES=grt \
+	  SETUP_CENSUS_MODES=func SETUP_CENSUS_MARGIN=1000 SETUP_CENSUS_END_CELLS='u_rate_control.*'

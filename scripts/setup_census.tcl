@@ -111,8 +111,19 @@ proc clock_pin_of { pin } {
   return ""
 }
 
-set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin \
-  -sort_by_slack]
+# END_CELLS narrows the census to the data pins of some cells
+if { [info exists ::env(END_CELLS)] && $::env(END_CELLS) ne "" } {
+  set cells [get_cells -quiet $::env(END_CELLS)]
+  if { [llength $cells] == 0 } {
+    puts "FAIL setup census: no cell matches $::env(END_CELLS)"
+    exit 1
+  }
+  set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin \
+    -sort_by_slack -to [get_pins -of_objects $cells -filter "direction == input"]]
+} else {
+  set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin \
+    -sort_by_slack]
+}
 set out [open [need OUT] w]
 puts $out "# setup census, mode [file rootname [file tail $::env(MODE_SDC)]], slow corner, $parasitics parasitics,\
   endpoints under $margin ps"
