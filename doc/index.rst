@@ -1,7 +1,7 @@
 Slice encoder documents
 =======================
 
-The slice encoder compresses one slice of a display stream to 8 bits per pixel at one block of 8x2 pixels per 8 cycles of a 1.0 GHz clock. Its documents are listed below in the order in which they are usually read.
+The slice encoder compresses one slice of a display stream to 8 bits per pixel at one block of 8x2 pixels per 8 cycles of a 0.9 ns clock (1.0 GHz up to release 1.4). Its documents are listed below in the order in which they are usually read.
 
 .. table:: Documents
 

@@ -29,7 +29,7 @@ Clocks and resets
    ==============  =========  =====  ==========  ===============================================
    port            direction  width  clock       timing
    ==============  =========  =====  ==========  ===============================================
-   ``clk``         in         1      (clock)     core clock, 1.0 GHz
+   ``clk``         in         1      (clock)     core clock, 0.9 ns (1.0 ns up to release 1.4)
    ``rst_n``       in         1      none        asynchronous, synchronized inside
    ``reg_rst_n``   in         1      none        asynchronous, synchronized inside
    ``tap_tck``     in         1      (clock)     TAP clock ``tck``

@@ -1,7 +1,7 @@
 Slice encoder specification
 ===========================
 
-The slice encoder compresses one slice of a display stream to a constant 8 bits per pixel. A slice is 2,048 pixels wide and up to 4,096 lines tall. The encoder takes two 30-bit RGB pixels per cycle of the 1.0 GHz core clock, converts them to reversible YCoCg, codes them in blocks of 8x2 pixels at one block per 8 cycles and delivers the bitstream as 64-bit words to the link layer. One block per 8 cycles is 2.0 Gpixel/s, against the 1.21 Gpixel/s that a slice of a 4096x4096 panel at 144 Hz needs.
+The slice encoder compresses one slice of a display stream to a constant 8 bits per pixel. A slice is 2,048 pixels wide and up to 4,096 lines tall. The encoder takes two 30-bit RGB pixels per cycle of the core clock (1.0 GHz up to release 1.4, 0.9 ns in release 1.5), converts them to reversible YCoCg, codes them in blocks of 8x2 pixels at one block per 8 cycles and delivers the bitstream as 64-bit words to the link layer. One block per 8 cycles is 2.0 Gpixel/s, against the 1.21 Gpixel/s that a slice of a 4096x4096 panel at 144 Hz needs.
 
 The ports, the register map and the outcome of requests that meet on one address or resource are given in the interface document of the slice encoder. This document defines the data flow, the bitstream and every rule that a decoder or a testbench needs.
 
@@ -24,7 +24,7 @@ Data flow
    ``rate_buffer``     512-word FIFO                                                2 x ``fakeram_256x64``
    ``link_output``     skid buffer on ``enc_``, ``enc_last``                        none
    ``reg_block``       AXI4-Lite slave on ``clk_reg``, configuration, status        none
-   ``clock_reset``     divider, bypass mux, reset synchronizers, ``reg_phase``      none
+   ``clock_reset``     divider and gate, bypass mux, synchronizers, ``reg_phase``   none
    ``tap_controller``  IEEE 1149.1 TAP                                              none
    ``mbist``           March C- controller for all 11 macros                        none
    ==================  ===========================================================  ======================
@@ -284,7 +284,7 @@ The packer writes words into a 512-word FIFO, 32 kbit, whose even word addresses
 Clocks and resets
 -----------------
 
-``clk`` runs the core. ``clk_reg`` is ``clk`` divided by two by a divider flop after which the clock mux ``clock_mux`` selects the divided clock in functional use and ``clk`` itself in test mode. ``reg_phase`` is high in every ``clk`` cycle that ends with a rising edge of ``clk_reg``. ``tck`` (port ``tap_tck``) clocks only the TAP and is asynchronous to both.
+``clk`` runs the core. ``clk_reg`` is ``clk`` divided by two: a clock gate passes the ``clk`` pulse of every other cycle, enabled by the next state of a divider flop, and the clock mux ``clock_mux`` after it selects the divided clock in functional use and ``clk`` itself in test mode (section Release 1.5, The divided clock; up to release 1.4 the divider flop itself gave the divided clock). ``reg_phase`` is high in every ``clk`` cycle that ends with a rising edge of ``clk_reg``. ``tck`` (port ``tap_tck``) clocks only the TAP and is asynchronous to both.
 
 Every reset of the core and register domains is asserted and released synchronously in the domain that it resets. Each ``reset_sync`` has two flops with an asynchronous clear, which release it, followed by two plain flops, so the reset enters ordinary logic on a clock edge of its domain. In test mode each synchronized reset is replaced by its raw port. The TAP is the exception: ``tap_trst_n`` clears it asynchronously, as IEEE 1149.1 requires.
 
@@ -685,3 +685,124 @@ Checks
 ``make signoff`` builds release 1.3 to GDS, applies the patches to a copy of its sources, synthesizes the patched RTL with release 1.3's script (``files.synth`` of the ECO's configuration), runs the ECO and the flow's final report and GDS on its database, and runs the own checks on both layouts: the floorplan and chain rules, the clock report of both trees at SS, TT and FF, the SLVT share, the spare check (on the ECO layout with the used spares at their places and every other spare unchanged), the chain shift with the chain order file of release 1.4, BIST through the TAP and the four-state reset check on the ECO netlist, the equivalence of the ECO netlist with the patched RTL with the unused spares left over, the repair check and the proof of bit 3. The sign-off command then runs on both configurations. The ECO's configuration includes the locked limits, keeps release 1.3's goals, and freezes against release 1.3's final DEF the ports, pin shapes and order, the outline, the placement, the base layers and the layers M5 to M9 and V4 to V8.
 
 The proof of bit 3 (``make pairs-dropped-proof``) shows on the patched register block that a count sets the bit whatever write comes on the same edge, that the bit rises only on a count, that a clearing write without a count clears it and any other write keeps it, that the register reset clears both bits, that the enable changes only on a write with ``wstrb[0]`` and that ``reg_irq`` is the OR over 4 bits. It is refuted on a block in which the clear wins and on one that writes the enable without ``wstrb[0]``.
+
+Release 1.5
+-----------
+
+Release 1.5 is a faster speed grade of release 1.4: the same function, ports, register map, outline and pins, signed off with ``clk`` at 0.9 ns (1.11 GHz). One block per 8 cycles is then 2.22 Gpixel/s, against the 2.01 Gpixel/s that a slice of a 4096x4096 panel at 240 Hz needs before blanking. ``clk_reg`` runs at 1.8 ns in func and bist and is ``clk`` in capture and shift, so the register block closes at 0.9 ns in capture. Shift stays at 10 ns and ``tck`` at 20 ns. The port budgets stay in picoseconds (450 ps on the pixel port, 400 ps to the link layer, 1,000 ps each way on AXI4-Lite), and so does every other limit of release 1.4. Release 1.4 stays the 1.0 GHz grade and is built from its own commit.
+
+Since release 1.5 ``rtl/`` and ``tb/`` hold release 1.4's RTL and bench changes, and the build is a full build of them.
+
+Timing census
+^^^^^^^^^^^^^
+
+Release 1.4's netlist was laid out with release 1.3's flow at 0.9 ns and judged at placement and at global route (run census-1). At global route 4 endpoints in func and 5 in capture lay under the 25 ps bar at SS, the worst at +21.3 and +17.9 ps, all in the transform's row-two lifting step: chains of 12 full adders, 16 to 17 cells deep, with 711 ps of cell delay, 8 ps of wire, a fanout of 7 at most and LVT cells, between registers whose clocks arrive within 6 ps of each other. At placement the capture mode also found the register block's 32-bit counters (``DROPPED_PAIRS``, ``SLICE_COUNT``, ``FLAT_BLOCKS``, ``RAW_BLOCKS``), whose ripple increments are 34 to 36 cells deep and run at 0.9 ns in capture, down to -187 ps. The tree stage's capture repair cured them before global route. No endpoint of the rate control was under the bar, and the crossings between ``clk`` and ``clk_reg`` kept 122 ps and 179 ps.
+
+.. table:: Plan of the grade by failing group
+
+   ========================================  =======================  ==================================================
+   group                                     where it closes          how
+   ========================================  =======================  ==================================================
+   row-two adders of the transform           layout                   setup repaired to 30 ps ahead of routing
+                                                                      (SLVT and sizing on the adder chains), and to
+                                                                      25 ps on extracted wires in the ECO stage
+   register block counters in capture        layout                   the tree stage's capture repair at an 80 ps margin,
+                                                                      as in release 1.3
+   BIST address and enable paths to the      layout                   timed beside the functional paths in the flow's
+   macros in capture                                                  functional repair (below)
+   ========================================  =======================  ==================================================
+
+No group needs an RTL change for timing. The one RTL change of the grade is the divided clock (section The divided clock), which answers a fault of the zero-delay simulation and not a timing miss.
+
+The flow's functional repair gives spare slack back for power and area, and it did so on the paths of the memory test into the macros, which are constants in func. On the layout with the new divided clock this undid the capture repair on those paths: 322 endpoints under the bar in capture at global route, down to -91.4 ps. The tree and global-route stages therefore time the memory test's paths beside the functional ones (the case analysis on ``u_mbist.u_bist_active_buf`` is taken off in those sessions), and both buffers that the mode constraints hold by case analysis are dont_touch from the floorplan on, since the repair had removed ``u_bist_active_buf`` once its paths were timed.
+
+Rate control loop at 0.9 ns
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The loop stays 8 cycles, since the bitstream fixes it. Each step has one ``clk`` cycle of 0.9 ns. The worst setup slack into each step's registers at SS in func, on global routes (``make rate-loop-census``, run census-2), is below.
+
+.. table:: Rate control loop at 0.9 ns
+
+   =====  ======================================================  ============================  ==========
+   cycle  step                                                    registers reached             slack (ps)
+   =====  ======================================================  ============================  ==========
+   0      compare each lane size with the budget                  ``lane_fits``                 +327.4
+   1      select the lane                                         ``chosen_lane``, ``_size``,   +555.4
+                                                                  ``_raw``
+   2      F_m and the stuffing count                              ``loop_fullness``,            +165.4
+                                                                  ``dec_stuff``
+   3      table address and the peak                              table macro address,          +191.5
+                                                                  ``peak_fullness``
+   4, 5   table read, E_m registered with the window starts       ``history_*``, ``init_*``     +136.6
+          that it gives
+   5      window of block m+2                                     ``win_start``                 +425.6
+   =====  ======================================================  ============================  ==========
+
+The tightest step is the table read: the macro is clocked about 90 ps ahead of the registers, and its output passes 17 cells of the window arithmetic before ``history_coded_start``. Every step keeps more than 100 ps.
+
+The divided clock
+^^^^^^^^^^^^^^^^^
+
+Up to release 1.4 ``clk_reg`` was the output of the divider register through the clock mux. In a zero-delay simulation that register's output changes after the ``clk`` registers have taken their new values, so every ``clk_reg`` register sampled a ``clk`` register one ``clk_reg`` edge early against the timed layout, where the hold check gives it the value from before the edge. The interface document had to leave two outcomes open for this (a block recorded on the sampling edge of a ``PEAK_FULLNESS`` read, and the edge that counts a pair dropped between ``clk_reg`` edges), and the bench accepted either.
+
+Since release 1.5 ``clk_reg`` is ``clk`` passed by a clock gate (``u_clock_reset.u_reg_clock_gate``, an ``ICGx2`` in the layout) whose enable is the divider's next state, so the gate passes the ``clk`` pulse of every other cycle and each ``clk_reg`` edge is a ``clk`` edge. The clock gate's output is a continuous function of ``clk``, so a ``clk_reg`` register and a ``clk`` register trigger in the same simulation step and both sample the values from before the edge, as in the layout. The divider and its clearing chain are unchanged, so ``clk_reg`` restarts in the same phase after the resets and ``reg_phase`` is unchanged. The gate's test enable is tied low, so it never stands open under case analysis, and the clock mux after it still passes ``clk`` itself in test mode. ``clk_reg`` is now a pulse of half a ``clk`` cycle every 1.8 ns (edges 1, 2 and 5 of ``clk``), which matters only to a falling-edge element on ``clk_reg``, and there is none outside the lockup latches of shift mode. The gate stands at the root of the tree beside the divider and the mux, and the trim leaves it alone.
+
+The directed clock edge test (``make edge-test``) asserts the single edge of each case on the RTL, and fails on a copy with release 1.4's clock. In the layout the same edges follow from the hold checks of those paths: every ``clk`` to ``clk_reg`` path meets hold at FF in func (section Results), so each ``clk_reg`` register takes the value from before the edge. No timed gate-level simulation was run, because the simulator runs netlists without delays.
+
+The gate also takes about 80 ps out of the ``clk_reg`` tree, whose divider register and mux had made it the later tree:
+
+.. table:: Insertion and skew of both trees (ps)
+
+   ===========  ======  ===============================  ===============================
+   tree         corner  release 1.3 at 1.0 GHz           release 1.5
+   ===========  ======  ===============================  ===============================
+   ``clk``      SS      287 to 324, skew 36.6            284.2 to 325.3, skew 41.1
+   ``clk``      TT      206 to 239, skew 32.6            208.3 to 241.8, skew 33.5
+   ``clk``      FF      160 to 192, skew 32.0            166.8 to 196.6, skew 29.8
+   ``clk_reg``  SS      395 to 402, skew 7.2             314.5 to 322.9, skew 8.5
+   ``clk_reg``  TT      279 to 284                       223.7 to 230.0, skew 6.3
+   ``clk_reg``  FF      211 to 216                       171.6 to 176.7, skew 5.2
+   ===========  ======  ===============================  ===============================
+
+Release 1.3's figures are those of run signoff-15 and release 1.5's those of run signoff-18 (``make clock-report``). ``clk_reg`` now lands within the spread of ``clk``, 13 ps after its mean at SS, where it was about 80 ps after it. On global routes at SS in func the worst ``clk`` to ``clk_reg`` crossing has +175.5 ps and the worst ``clk_reg`` to ``clk`` crossing +264.7 ps (run census-2), against +122.1 and +178.8 ps with release 1.4's clock (run census-1).
+
+Flow at 0.9 ns
+^^^^^^^^^^^^^^
+
+Besides the two changes above (the memory test's paths timed in the functional repair, the case analysis buffers held), the grade's flow differs from release 1.3's in four settings, each from a layout that missed:
+
+- The flow repairs setup to 30 ps on estimated wires, past the 25 ps bar, where 10 ps left the row-two adders at 21 to 22 ps at global route.
+- The trim of the RTL clock gates moves a gate to another tree net only if the move gains more than 3 ps on the estimate. A move that gained 1.9 ps landed ``u_flatness.u_threshold_gate`` 24.4 ps early once routed, past the tolerance of 20.5 ps. When the trim puts delay buffers ahead of a gate, the chain's input may then move to another tree net too, for a step smaller than a buffer.
+- The data path gate is aimed 10 ps early. The tree builder leaves that branch about 17 ps early at SS, and the trim's one delay buffer (30 ps at SS) put it 13 ps late, so the line store's block stages, aimed 18 ps later still, reached 356 ps at SS against the limit of 350 ps.
+- The list of tree nets that the trim may move a gate to leaves out other gates' delay buffers. The trim had read such a buffer after the trim of its own gate destroyed it, and the tree stage stopped.
+
+Abstract
+^^^^^^^^
+
+The chip keeps the block's slot, so the LEF abstract must be release 1.3's byte for byte, as it was for release 1.4. ``make lef-check``, a step of ``make signoff``, compares the SHA-256 of the hand-off's abstract with that of release 1.3's (``062b865e...``, from a build of commit 4b3439a whose final DEF is that of run signoff-15), and fails on a copy with one coordinate of ``pix_valid`` changed.
+
+Targets
+^^^^^^^
+
+Dynamic power scales with the clock, by 1/0.9. The macros' share (3 mW each 256x64 and 1 mW the table at 1.0 GHz) scales alike to 3.333 and 1.111 mW, and the configuration adds to the Liberty views the rest at 0.9 ns (2.354 and 0.617 mW). Release 1.3's 17.9 mW of logic and clock at the workload then becomes 19.9 mW, and the macros 34.4 mW, so the grade is expected at about 54.3 mW. The repair to 30 ps puts more cells on SLVT, expected under 10% of the cells against 1.6% in release 1.3, far under the limit of 35%. A layout of the grade with the repair to 10 ps read 54.0 mW with 4.8% SLVT and a static drop of 1.52% on VSS at the workload's power, against 2.4% (a sign-off run of commit ff558cc's flow with only power and drop). Release 1.5's own figures are in its run record: SLVT 7.0% of the cells, POWER.
+
+.. table:: Targets of release 1.5
+
+   =======================  ==============  ==========  ===============================================
+   figure                   release 1.3     target      derivation
+   =======================  ==============  ==========  ===============================================
+   ``power_mw``             48.9            55.5        54.3 mW scaled from release 1.3; 1.2 mW is left
+                                                        for SLVT and sizing at the higher clock
+   ``cell_area_um2``        7,803           8,050       7,923 in run signoff-18, where the repair to
+                                                        30 ps added 120; 127 is left for a layout
+                                                        that differs (um\ :sup:`2`)
+   hold buffers             1,666           1,800       release 1.2's bar, kept; 1,670 in run signoff-18
+   ``die_area_um2``         27,287          27,287      release 1.2's outline, pins and LEF abstract
+   ``setup_slack_ns``       0.0590          0.025       the release bar
+   ``hold_slack_ns``        0.0086          0.008       the flow's hold margin, met at sign-off
+   =======================  ==============  ==========  ===============================================
+
+Checks
+^^^^^^
+
+``make signoff`` builds the grade from a clean checkout to GDS and runs the own checks of release 1.3, the directed clock edge test, the proof of bit 3 and the LEF comparison, then the sign-off on ``signoff/slice_encoder_0p9.toml`` under the release bars and the hand-off views from that run.
