@@ -290,7 +290,7 @@ signoff:
 	$(MAKE) gds
 	@mkdir -p $(BUILD)/reports; \
 	$(MAKE) -k check-floorplan clock-report slvt-share spare-check netsim equivalence mutant-proofs rule-proofs peak-clear-proof \
-	  pairs-dropped-proof edge-test hold-census picture-routed handoff lef-check FLOORPLAN_CHECK_DEF=$(ROUTE_DIR)/final.def; \
+	  pairs-dropped-proof edge-test hold-census picture-routed handoff lef-check edge-timing FLOORPLAN_CHECK_DEF=$(ROUTE_DIR)/final.def; \
 	echo $$? > $(BUILD)/reports/checks.status
 	@$(MAKE) --no-print-directory prune; echo $$? > $(BUILD)/reports/size.status
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/reports/signoff.status

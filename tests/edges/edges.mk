@@ -30,3 +30,25 @@ edge-test:
 	    && grep -q "FAIL edge_tb: 2 failed checks" $$log && ! grep -q "FAIL setup" $$log; then \
 	    echo "edge-test release 1.4: fails as required, in the pairs_dropped and the PEAK_FULLNESS case"; \
 	  else echo "edge-test release 1.4: FAIL, the run did not fail as required (exit $$status, log $$log)"; exit 1; fi
+
+# the same transfers in the routed layout: the hold check of each clk to
+# clk_reg path at SS and FF in func, on the hand-off's netlist and parasitics
+EDGE_TIMING_DIR ?= $(BUILD)/reports/edge_timing
+
+.PHONY: edge-timing
+edge-timing:
+	@rm -rf $(EDGE_TIMING_DIR) && mkdir -p $(EDGE_TIMING_DIR)
+	@for file in $(HANDOFF_DIR)/slice_encoder.v $(HANDOFF_DIR)/slice_encoder.spef; do \
+	  test -s $$file || { echo "FAIL edge timing: no $$file"; exit 1; }; done
+	@status=0; $(foreach corner,SS FF,LIBS='$(call corner_libs,$(corner))' CORNER=$(corner) $(HANDOFF_NETLIST_ENV) \
+	  MODE_SDC=constraints/func.sdc OUT=$(EDGE_TIMING_DIR)/$(corner).txt \
+	  $(TIMER) tests/edges/edge_timing.tcl > $(EDGE_TIMING_DIR)/$(corner).log 2>&1 || status=1; \
+	  cat $(EDGE_TIMING_DIR)/$(corner).txt 2>/dev/null || { tail -5 $(EDGE_TIMING_DIR)/$(corner).log; status=1; };) \
+	  test $$status -eq 0 || exit 1
+	@{ cat constraints/func.sdc; echo 'set_clock_latency -source 300 [get_clocks clk_reg]'; } > $(EDGE_TIMING_DIR)/late.sdc
+	@LIBS='$(call corner_libs,FF)' CORNER=FF $(HANDOFF_NETLIST_ENV) MODE_SDC=$(EDGE_TIMING_DIR)/late.sdc \
+	  OUT=$(EDGE_TIMING_DIR)/late.txt $(TIMER) tests/edges/edge_timing.tcl > $(EDGE_TIMING_DIR)/late.log 2>&1 \
+	  && { echo "FAIL edge timing: a clk_reg 300 ps late passes"; exit 1; } \
+	  || grep -q "^FAIL pairs_dropped FF hold" $(EDGE_TIMING_DIR)/late.txt \
+	  && echo "edge timing: with clk_reg 300 ps late the hold checks fail, as they must" \
+	  || { echo "FAIL edge timing: the late clk_reg did not fail the hold check"; exit 1; }
