@@ -160,14 +160,14 @@ macro_mw.fakeram7_64x28 = 0.617
 committed = "signoff/power_sources.toml"
 built = "build/slice_encoder/floorplan/power_sources.toml"
 
-# targets of release 1.3, derived in the specification's section Release 1.3
+# targets of release 1.5, derived in the specification's section Release 1.5
 [[goal]]
 figure = "power_mw"
-max = 49.5
+max = 55.5
 
 [[goal]]
 figure = "cell_area_um2"
-max = 7850
+max = 8050
 
 [[goal]]
 figure = "die_area_um2"
