@@ -28,7 +28,15 @@ store_gate_INSTANCE := u_bank0_ram1
 store_gate_SOURCES := tests/mutants/store_models.sv rtl/clock_gate.sv rtl/sram_256x64.sv rtl/line_store.sv \
   tests/mutants/store_gate_miter.sv tests/mutants/gated_flops.v
 
-MUTANT_PROOFS := queue_first init_return macro_gate store_gate
+# mutant 22 holds the mux's functional select high; the divided clock is clk
+# passed by a gate, so in test mode clk alone still passes
+MUX_SELECT_PATCH ?= tests/mutants/mux_select.patch
+mux_select_UNIT := clock_mux
+mux_select_PATCH = $(MUX_SELECT_PATCH)
+mux_select_SOURCES := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x2_ASAP7_75t_R.sv rtl/clock_gate.sv rtl/clock_mux.sv \
+  tests/mutants/mux_select_miter.sv
+
+MUTANT_PROOFS := queue_first init_return macro_gate store_gate mux_select
 
 include tools/mutant_equivalence.mk
 
