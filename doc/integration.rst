@@ -7,6 +7,32 @@ Every figure of the delivered layout below comes from run signoff-7 and from the
 
 Release 1.1 is release 1.0 with one register change: a write clears ``PEAK_FULLNESS`` (interface document, section Clearing PEAK_FULLNESS). It was made as an ECO on the routed database of release 1.0, which added 21 cells and routed 51 nets again, and moved no cell, pin or clock tree cell and no wire on M7 to M9. Its LEF abstract and its chain order file are those of release 1.0, byte for byte, and the clock insertion, skew, port budgets, drop and test procedures below hold for it unchanged (run peak-clear-1). Its GDS, netlist, SPEF, timing models and constraints are its own, built by ``make signoff`` from the ECO's database into ``build/peak_clear/handoff`` and read back as those of release 1.0.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's function as a faster speed grade: ``clk`` at 0.9 ns (1.11 GHz), the register clock at 1.8 ns, ``tck`` and the shift clock as before. For the chip it changes no pin, no port, no bump and no outline, and the LEF abstract is release 1.3's byte for byte, so the block keeps its slot. Every other view is new, from a new full build. The port budgets stay in picoseconds, so the chip's display pipe, link layer and host keep their delays: 450 ps on the pixel port, 400 ps to the link layer and 1,000 ps each way on AXI4-Lite.
+
+.. table:: What changes for the chip in release 1.5
+
+   ==========================  ==========================================  ==========================================
+   item                        release 1.4                                 release 1.5
+   ==========================  ==========================================  ==========================================
+   ``clk`` period              1.0 ns                                      0.9 ns, capture pulses at up to 1.11 GHz
+   register clock              divider register through the clock mux,     ``clk`` passed by a clock gate on every
+                               a square wave of 2.0 ns                     other cycle, a pulse of half a ``clk``
+                                                                           cycle every 1.8 ns, rising on ``clk``
+                                                                           edges; ``reg_phase`` as before
+   ``clk`` insertion at SS     287 to 324 ps, skew 36.6 ps                 284.2 to 325.3 ps, skew 41.1 ps
+   register clock at SS        395 to 402 ps                               314.5 to 322.9 ps
+   power at the workload       48.9 mW                                     54.0 mW
+   static drop at the          1.38% VSS, 0.99% VDD                        1.51% on the worse rail
+   workload
+   timing models               1.0 ns, register ports on a 2.0 ns clock    0.9 ns, register ports on a 1.8 ns clock
+   pins, outline, bumps, LEF   as listed below                             the same, LEF byte for byte
+   ==========================  ==========================================  ==========================================
+
+The register clock's rising edges are ``clk`` edges. An AXI4-Lite master on ``clk`` launches and samples on the edges that end a cycle with ``reg_phase`` high, as before. The timing models relate the register ports to ``clk`` and the chip times them against a clock of 1.8 ns in phase with ``reg_phase``; its high phase is the first 0.45 ns, which matters only to a chip that reads the register clock's falling edge, and none should. The power grid, the bumps and the feed points are those of release 1.3, and the drop stays within 2.4% at the higher power. Every figure of release 1.5 comes from its release run signoff-19, whose run record gives the insertion at every corner.
+
 Release 1.4
 -----------
 
@@ -282,7 +308,7 @@ The block has twelve scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 861 to 8
 1. Take the TAP to Run-Test/Idle, load IR with SCAN_CFG (0010) and shift 111 into its 3-bit register. Bit 0 sets test mode, which replaces the synchronized resets by their raw ports and clocks the register domain with ``clk`` itself. Bits 1 and 2 keep the BIST controller and the AXI4-Lite port idle.
 2. Hold ``rst_n`` and ``reg_rst_n`` high, since in test mode they reach the flops directly.
 3. Shift with ``scan_en`` high on ``clk`` at up to 100 MHz. ``scan_in`` is sampled on the rising edge of ``clk``, and ``scan_out`` changes after it.
-4. Capture with ``scan_en`` low, with one or two ``clk`` pulses at up to 1.0 GHz (capture mode).
+4. Capture with ``scan_en`` low, with one or two ``clk`` pulses at up to 1.11 GHz (capture mode; 1.0 GHz up to release 1.4).
 
 Every scan flop shifts out its inverted state (the flops have only a QN output), so the data inverts at each flop of a chain, and a chain of an odd number of flops returns its input inverted. A lockup latch stands wherever a chain passes between the ``clk`` tree and the register clock tree, and adds neither a shift cycle nor an inversion. The flow stitches the chains by location after global placement and orders them again once the clock tree is built, so that neighbouring flops share a leaf of the tree where they can.
 
