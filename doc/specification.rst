@@ -805,4 +805,4 @@ Dynamic power scales with the clock, by 1/0.9. The macros' share (3 mW each 256x
 Checks
 ^^^^^^
 
-``make signoff`` builds the grade from a clean checkout to GDS and runs the own checks of release 1.3, the directed clock edge test, the proof of bit 3 and the LEF comparison, then the sign-off on ``signoff/slice_encoder_0p9.toml`` under the release bars and the hand-off views from that run.
+``make signoff`` builds the grade from a clean checkout to GDS and runs the own checks of release 1.3, the proof of bit 3, the directed clock edge test with the static timing of its two transfers on the hand-off netlist (``make edge-timing``, hold met at SS and FF, and failing when ``clk_reg`` is made 300 ps late), and the LEF comparison, then the sign-off on ``signoff/slice_encoder_0p9.toml`` under the release bars and the hand-off views from that run. The mutant proofs gain mutant 22, which the new divided clock makes equivalent: with the mux's functional select held at 1, the gated clock's pulses lie within those of ``clk``, so the mux passes the same clock in both modes.
