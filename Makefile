@@ -289,7 +289,7 @@ slvt-share: $(ROUTE_DIR)/final.def
 signoff:
 	$(MAKE) gds
 	@mkdir -p $(BUILD)/reports; \
-	$(MAKE) -k check-floorplan clock-report slvt-share spare-check netsim equivalence mutant-proofs rule-proofs peak-clear-proof \
+	$(MAKE) -k check-floorplan clock-report rate-loop-census slvt-share spare-check netsim equivalence mutant-proofs rule-proofs peak-clear-proof \
 	  pairs-dropped-proof edge-test hold-census picture-routed handoff lef-check edge-timing FLOORPLAN_CHECK_DEF=$(ROUTE_DIR)/final.def; \
 	echo $$? > $(BUILD)/reports/checks.status
 	@$(MAKE) --no-print-directory prune; echo $$? > $(BUILD)/reports/size.status

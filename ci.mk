@@ -42,6 +42,12 @@ ci-floorplan: gpl-check
 ci-docs:
 	$(PYTHON) scripts/check_docs doc/*.rst tb/README.rst model/README.rst tests/netlist/README.rst tests/faults/README.rst \
 	  tests/mutants/README.rst tests/rules/README.rst tests/edges/README.rst
+	$(PYTHON) scripts/check_clock_docs
+	@mkdir -p $(CI_DIR) && sed 's/pulses at up to [0-9.]* GHz/pulses at up to 1.0 GHz/' doc/integration.rst > $(CI_DIR)/integration_slow.rst
+	@! $(PYTHON) scripts/check_clock_docs --integration $(CI_DIR)/integration_slow.rst > $(CI_DIR)/clock_docs_slow.txt \
+	  && grep -q "^FAIL clock docs" $(CI_DIR)/clock_docs_slow.txt \
+	  && echo "clock docs with capture at 1.0 GHz: $$(grep -c '^FAIL' $(CI_DIR)/clock_docs_slow.txt) fault" \
+	  || { echo "FAIL clock docs: a capture rate of 1.0 GHz passed"; exit 1; }
 
 # early static drop on a placed layout with the workload's power estimate
 DROP_ODB ?= $(BUILD)/cts/cts.odb

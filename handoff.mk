@@ -256,10 +256,12 @@ handoff: $(CELL_MODELS)
 	} > $(HANDOFF_DIR)/MANIFEST.txt; cat $(HANDOFF_DIR)/MANIFEST.txt
 
 # After the sign-off run: the delivered GDS must be the file that its DRC and
-# LVS judged. The merge writes the time into the GDS header, so a GDS merged
+# LVS judged, and a release's views must come from a clean checkout. The merge writes the time into the GDS header, so a GDS merged
 # again from the same layout differs, and the changed copy below differs in that
 # field alone.
 handoff-signed:
+	@if echo '$(SIGNOFF_FLAGS)' | grep -q -- --release && grep -q '^commit .*, dirty)$$' $(HANDOFF_DIR)/MANIFEST.txt; then \
+	  echo "FAIL the hand-off of a release was built from a work tree with changes"; exit 1; fi
 	$(PYTHON) scripts/handoff_signed $(HANDOFF_DIR)/slice_encoder.gds --manifest $(HANDOFF_DIR)/MANIFEST.txt \
 	  --config $(SIGNOFF_CONFIG) --report $(SIGNOFF_REPORT) > $(HANDOFF_WORK)/signed.txt; \
 	  status=$$?; cat $(HANDOFF_WORK)/signed.txt; exit $$status

@@ -320,3 +320,85 @@ The plan of release 1.4 (specification, section Release 1.4) was reviewed agains
      - The goal of 32 nets routed again is one run's figure: 31 planned nets and one neighbour (``_0032_``) that the router moved. A neighbour is held to no layer range, so a moved neighbour could take M5 to M7 and fail the frozen check, and a second moved neighbour fails the goal.
      - The goal stays at 32 with its derivation in the specification, and the ECO runs with a pinned thread count (4), so that it repeats exactly. Both failures would be loud. Holding the neighbours of the island's window to M2 to M4 as well was not tried.
      - The frozen check and the goal ``nets_rerouted`` in the sign-off of the ECO.
+
+Release 1.5
+-----------
+
+The plan of the 0.9 ns grade (specification, section Release 1.5) was reviewed against the requirements, the specification, the interface document, the floorplan document and the integration notes, with the grade's RTL, constraints, flow and the layout of run signoff-18. The review timed that layout on its own with the flow's extraction at SS and FF: the crossings between ``clk`` and ``clk_reg`` each way, the register block in capture, the lockup latches in shift, the pixel and link ports, the rate loop step by step and the register clock in test mode. It ran no simulation and no extraction of its own, and the macros have no SS view. Cases that did not break are listed after the table.
+
+.. list-table:: Review cases of release 1.5
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G26
+     - high
+     - The integration notes told the tester to capture at up to 1.0 GHz and the interface gave capture as ``clk`` 1 ns. A die whose row-two adder path (+54.5 ps at SS) is 60 ps slower than modelled passes a 1.0 ns capture and fails at 0.9 ns in use, so the at-speed test would not screen the grade.
+     - The scan procedure captures at up to 1.11 GHz, and the interface gives every mode's periods of the grade.
+     - ``scripts/check_clock_docs`` in ``make ci-docs`` compares both documents with the mode constraints, and fails on a copy that captures at 1.0 GHz.
+   * - G27
+     - medium
+     - The clock mux that test mode switches (``AO22x2``, select inverted by an ``INVx1``) is not glitch free. A change of ``SCAN_CFG`` bit 0 or ``tap_trst_n`` while ``clk`` runs can give ``clk_reg`` a short extra rising edge at an untimed moment, which can corrupt a register access in progress. The sign-off's crossing entry for ``scan_cfg`` takes it as static. The hazard predates release 1.5; the clock gate removes the case of a runt from the divided input alone.
+     - The interface (section Scan) and the integration notes (Scan, steps 1 and 5) require ``clk`` stopped low while test mode changes and both resets after it is left. The RTL keeps its mux.
+     - The documented procedure. No bench case leaves test mode through the TAP, and a zero-delay simulation cannot show the runt; listed as open.
+   * - G28
+     - medium
+     - The specification gave the rate loop's tightest step, the table read, as +136.6 ps from global routes. On the routed layout it is +114.5 ps, and it rests on the table macro's typical view and on a clock lead of 78 ps that the flow does not aim at (its aim is 40 ps). The loop table also gave the ``peak_fullness`` path as the table address and left out the table's clock gate enable.
+     - The loop is quoted on the final layout's extraction with both paths of cycle 3 and the gate enable, and ``make rate-loop-census`` runs in ``make signoff`` with a floor of 25 ps, once with the constraints' 10% derate on the table and once with 1.36 (+114.5 and +57.8 ps). The floorplan document states the macros' actual lead.
+     - ``make rate-loop-census``, seen to fail with a floor of 200 ps.
+   * - G29
+     - medium
+     - The integration notes left the chip 0.93% of drop at the workload, from 1.47% at 54.3 mW. The grade drops 1.51% on VSS, so a chip that took 0.93% would reach 2.44% at the workload, past the 2.4% that the requirement's 3% at 1.25 times allows.
+     - The notes' section Release 1.5 gives the drop on both rails and the chip's share of 0.88%.
+     - The sign-off's ``ir`` check of the release run, whose figures the notes quote.
+   * - G30
+     - medium
+     - The integration notes still gave the register clock at 395 to 402 ps at SS, and the timing models' arcs as including the divider. The grade's register clock lands at 314.5 to 322.9 ps, so the AXI4-Lite outputs change about 80 ps earlier than a chip balanced on the old figure assumes.
+     - The notes give both trees at SS, TT and FF, say that the AXI4-Lite ports must be timed again with the grade's views, and give the views' worst difference to flat timing (11.0 ps worse at SS on the register ports).
+     - The hand-off's model check (within +2 and -20 ps) and the clock report of the release run.
+   * - G31
+     - low
+     - The specification cited a section Results that does not exist, kept a placeholder for the power, and gave ``clk_reg`` as 13 ps after the ``clk`` mean where the clock report gives 20.2 ps.
+     - The edge timing, the power and drop of run signoff-18 and the 20.2 ps (11.7 ps after the ungated registers) are cited, and ``make edge-timing`` is listed under Checks.
+     - ``scripts/check_docs`` and the run record of the release run.
+   * - G32
+     - low
+     - The interface gave the AXI4-Lite ports 500 ps in capture, where the constraints give 450 ps, and the integration notes gave ``reg_irq`` 1,000 ps, where the constraints give 400 ps (func, bist) and 450 ps (capture).
+     - Both tables follow the constraints.
+     - Reading of the tables against the SDCs; no check compares them.
+   * - G33
+     - low
+     - The floorplan document's logic budget (760 and 720 ps), SRAM read stage (600 ps) and power and drop estimates were those of 1.0 GHz, and its clock section did not name the clock gate.
+     - The document gives the figures at 0.9 ns beside them, states that the power estimate of 55 mW still bounds the grade's 54.0 mW, and names the gate.
+     - Document review.
+   * - G34
+     - low
+     - ``macro_mw`` had been scaled from release 1.3's Liberty figures, so the macros counted 3.312 mW (256x64, on average) and 1.093 mW (table) against 3.333 and 1.111 mW at 0.9 ns.
+     - The configuration adds the rest to the grade's own Liberty figures at the workload (2.376 and 0.635 mW).
+     - The sign-off's ``power`` and ``ir`` checks of the release run.
+   * - G35
+     - low
+     - The tree stage balances the register tree in test mode on the mux's input arrivals and takes the functional lead as the gate's delay (24.4 ps), but the mux's two arcs differ (45.4 against 26.1 ps at SS), so the stage believed the register block 26.1 ps ahead of ``clk`` in test mode where it lands 12 to 14 ps behind the ``clk`` mean at SS and about 9 ps ahead at FF. The 20 ps rule of the floorplan document holds, and the capture port skew is 17.2 ps.
+     - Left as it is for the grade; listed as open.
+     - The sign-off's capture timing; the clock report does not yet print the test-mode arrival.
+   * - G36
+     - low
+     - The latest ``clk`` register at SS (325.3 ps) is a block stage behind the data path gate (aim -10 ps) and a stage gate (aim +18 ps), 24.7 ps under the limit, while the landing check accepts each gate within 20.5 ps of its aim. Two late landings within tolerance could reach about 360 ps.
+     - The specification states the headroom, and the clock report's insertion check fails such a layout.
+     - ``make clock-report``.
+   * - G37
+     - low
+     - Mutant 22 (the mux's functional select held at 1) survives since the clock gate: the gated pulses lie within those of ``clk``, so the mutant is equivalent, and it was not recorded.
+     - The mutant proofs prove it equivalent (job ``mux_select``), and fail on a miter whose divided clock is a free signal as release 1.4's divider gave it.
+     - ``make mutant-proofs``.
+   * - G38
+     - low
+     - The hand-off of the reviewed build recorded a work tree with changes (commit b7a0ff0, dirty), so its views could not be tied to a commit.
+     - ``make handoff-signed`` fails a release whose manifest records changes, and the release run builds from a clean checkout.
+     - ``make handoff-signed`` with ``--release``, seen to fail on that manifest.
+
+Cases that did not break, from the review's own timing of the layout at SS and FF: each rate loop step is one ``clk`` cycle with no multicycle exception; ``clk`` to ``clk_reg`` setup +192.4 ps and hold +11.7 ps (removal +13.4 ps), ``clk_reg`` to ``clk`` setup +258.4 ps and hold +35.3 ps; ``reg_phase`` and ``reg_irq`` met; the only falling-edge elements are the two lockup latches; in capture ``clk`` reaches all 329 register block clock pins and the counters keep +98.9 ps; shift hold into the lockups +25.4 and +21.0 ps at FF; the pixel and link ports keep over 110 ps of setup and 14 ps of hold; the divider's clear forces the gate's enable low, so a pulse can be dropped but never shortened, and the gate's enable check keeps +388.4 ps of setup and +48.9 ps of hold.

@@ -99,9 +99,9 @@ The bumps form an array with a pitch of 48 um, with VDD and VSS in a checkerboar
 Clocks
 ------
 
-The ``clk`` pin is at the north centre. Its trunk runs on M6 and M7 to LVT leaf buffers. The divider, its next-state gates and the bypass mux of ``clk_reg`` are placed under the pin and hang on the pin's own net, ahead of the root buffer. ``clk_reg`` has its own tree behind the mux to the register block at the north centre. A short line of delay buffers between the mux and that tree is sized so that in test mode, where ``clk_reg`` is ``clk`` through the mux's test input, the register block is clocked within 20 ps of the ``clk`` registers, as the capture mode's port-register rule needs.
+The ``clk`` pin is at the north centre. Its trunk runs on M6 and M7 to LVT leaf buffers. The divider, its next-state gates, the clock gate that makes ``clk_reg`` (since release 1.5) and the bypass mux of ``clk_reg`` are placed under the pin and hang on the pin's own net, ahead of the root buffer. ``clk_reg`` has its own tree behind the mux to the register block at the north centre. A short line of delay buffers between the mux and that tree is sized so that in test mode, where ``clk_reg`` is ``clk`` through the mux's test input, the register block is clocked within 20 ps of the ``clk`` registers, as the capture mode's port-register rule needs.
 
-Each macro's clock gate is kept off the tree while it is built. It then gets a BUFx8 for the macro's 25 fF clock pin, because the gate alone gave 290 ps of slew, and is hung on the ``clk`` tree net whose arrival clocks the macro about 40 ps ahead of the mean register.
+Each macro's clock gate is kept off the tree while it is built. It then gets a BUFx8 for the macro's 25 fF clock pin, because the gate alone gave 290 ps of slew, and is hung on the ``clk`` tree net whose arrival aims to clock the macro 40 ps ahead of the mean register. The tree builder leaves the macros earlier than that aim, so they land 73 to 107 ps ahead of the mean register at SS in release 1.5's layout (specification, section Release 1.5, Rate control loop at 0.9 ns).
 
 .. table:: Clock tree targets
 
@@ -133,12 +133,12 @@ Logic per stage
    logic, less a margin of 5% (760 / 1.05)                             about 720
    ==================================================================  ========
 
-The sizer sums and the packer's shifter are pipelined to 720 ps.
+The sizer sums and the packer's shifter are pipelined to 720 ps. The budget above is that of the 1.0 GHz releases. At the 0.9 ns of release 1.5 the remainder is 660 ps and the logic about 630 ps, and the layout meets it by sizing and SLVT cells, since every path was timed at placement and global route (specification, section Release 1.5).
 
 SRAM read stage
 ^^^^^^^^^^^^^^^
 
-The read data of every macro is registered in flops placed next to the macro. The macro's clock-to-output is 218 ps in its typical view, about 240 ps after derating (estimate). With the uncertainty, skew, OCV and setup above, about 600 ps are left for the wire to the register.
+The read data of every macro is registered in flops placed next to the macro. The macro's clock-to-output is 218 ps in its typical view, about 240 ps after derating (estimate). With the uncertainty, skew, OCV and setup above, about 600 ps are left for the wire to the register at 1.0 GHz, and about 500 ps at 0.9 ns.
 
 Hold
 ^^^^
@@ -200,7 +200,7 @@ The estimate starts from the kit's measured case, 1.3% at 1.6 W/mm\ :sup:`2` wit
    limit at the workload's power                 2.4%
    ============================================  =====================
 
-The M7 to M9 grid must cut the drop to 0.69 of the strap-only figure or less. An early drop analysis on the placed design checks the estimate before routing, and signoff's ``ir`` check measures the routed design.
+The M7 to M9 grid must cut the drop to 0.69 of the strap-only figure or less. An early drop analysis on the placed design checks the estimate before routing, and signoff's ``ir`` check measures the routed design. These estimates are those of the 1.0 GHz releases. The 0.9 ns grade draws 54.0 mW at the workload with the macros at 3.333 and 1.111 mW, about 10% above the 1.0 GHz releases' measured 48.9 mW but under the 55 mW estimated here, so the estimate stands, and the grade's routed grid drops 1.51% at the workload (specification, section Release 1.5).
 
 Threshold voltage
 ^^^^^^^^^^^^^^^^^

@@ -25,13 +25,30 @@ Release 1.5 is release 1.4's function as a faster speed grade: ``clk`` at 0.9 ns
    ``clk`` insertion at SS     287 to 324 ps, skew 36.6 ps                 284.2 to 325.3 ps, skew 41.1 ps
    register clock at SS        395 to 402 ps                               314.5 to 322.9 ps
    power at the workload       48.9 mW                                     54.0 mW
-   static drop at the          1.38% VSS, 0.99% VDD                        1.51% on the worse rail
+   static drop at the          1.38% VSS, 0.99% VDD                        1.51% VSS, 1.07% VDD
    workload
    timing models               1.0 ns, register ports on a 2.0 ns clock    0.9 ns, register ports on a 1.8 ns clock
    pins, outline, bumps, LEF   as listed below                             the same, LEF byte for byte
    ==========================  ==========================================  ==========================================
 
-The register clock's rising edges are ``clk`` edges. An AXI4-Lite master on ``clk`` launches and samples on the edges that end a cycle with ``reg_phase`` high, as before. The timing models relate the register ports to ``clk`` and the chip times them against a clock of 1.8 ns in phase with ``reg_phase``; its high phase is the first 0.45 ns, which matters only to a chip that reads the register clock's falling edge, and none should. The power grid, the bumps and the feed points are those of release 1.3, and the drop stays within 2.4% at the higher power. Every figure of release 1.5 comes from its release run signoff-19, whose run record gives the insertion at every corner.
+The register clock's rising edges are ``clk`` edges. An AXI4-Lite master on ``clk`` launches and samples on the edges that end a cycle with ``reg_phase`` high, as before. The timing models relate the register ports to ``clk`` and the chip times them against a clock of 1.8 ns in phase with ``reg_phase``; its high phase is the first 0.45 ns, which matters only to a chip that reads the register clock's falling edge, and none should.
+
+The register clock now arrives about 80 ps earlier than in releases 1.3 and 1.4, so the block's AXI4-Lite outputs change earlier by as much. A chip that balanced its AXI4-Lite master or its ``reg_phase`` logic on the earlier figures must time those ports again with release 1.5's timing views, whose arcs now carry the clock gate, the mux and the eight delay buffers behind it instead of the divider. The views read the register ports up to 11.0 ps worse than flat timing at SS (``s_axi_awaddr``, hold), and every port on ``clk`` within 5.0 ps.
+
+.. table:: Clock insertion of release 1.5 (ps)
+
+   ==========  ======  ==============  =====
+   clock       corner  insertion       skew
+   ==========  ======  ==============  =====
+   ``clk``     SS      284.2 to 325.3  41.1
+   ``clk``     TT      208.3 to 241.8  33.5
+   ``clk``     FF      166.8 to 196.6  29.8
+   register    SS      314.5 to 322.9  8.5
+   register    TT      223.7 to 230.0  6.3
+   register    FF      171.6 to 176.7  5.2
+   ==========  ======  ==============  =====
+
+The power grid, the bumps and the feed points are those of release 1.3. The block drops 1.51% on VSS and 1.07% on VDD at the workload's 54.0 mW, so a chip that holds the whole path to 2.4% at the workload has 0.88% left for its package and grid, against 0.93% before. The figures of release 1.5 come from its release run signoff-19, and the sections below describe release 1.0 unless they say otherwise.
 
 Release 1.4
 -----------
@@ -154,7 +171,9 @@ The port budgets count from the mean arrival of the clock at the block's registe
    ``pix_ready``
    ``enc_ready``, ``enc_valid``,         ``clk``                     400 ps      func, capture, bist
    ``enc_data``, ``enc_last``
-   ``s_axi_*``, ``reg_irq``              register clock              1,000 ps    func, bist
+   ``s_axi_*``                           register clock              1,000 ps    func, bist
+   ``reg_irq``                           register clock              400 ps      func, bist
+   ``s_axi_*``, ``reg_irq``              ``clk``                     450 ps      capture
    ``reg_phase``                         ``clk``                     400 ps      func, bist
    ``scan_*``                            ``clk``                     4 ns        shift
    ``tap_*``                             ``tck``                     8 ns        every mode
@@ -309,6 +328,9 @@ The block has twelve scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 861 to 8
 2. Hold ``rst_n`` and ``reg_rst_n`` high, since in test mode they reach the flops directly.
 3. Shift with ``scan_en`` high on ``clk`` at up to 100 MHz. ``scan_in`` is sampled on the rising edge of ``clk``, and ``scan_out`` changes after it.
 4. Capture with ``scan_en`` low, with one or two ``clk`` pulses at up to 1.11 GHz (capture mode; 1.0 GHz up to release 1.4).
+5. To leave test mode, stop ``clk`` low, clear ``SCAN_CFG`` bit 0, then assert ``rst_n`` and ``reg_rst_n`` together before ``clk`` runs again.
+
+The clock mux that test mode switches is not glitch free: a change of ``SCAN_CFG`` bit 0, or ``tap_trst_n``, while ``clk`` runs can give the register clock a short extra edge at an untimed moment. Test mode is therefore set in step 1 and cleared in step 5 only with ``clk`` stopped low.
 
 Every scan flop shifts out its inverted state (the flops have only a QN output), so the data inverts at each flop of a chain, and a chain of an odd number of flops returns its input inverted. A lockup latch stands wherever a chain passes between the ``clk`` tree and the register clock tree, and adds neither a shift cycle nor an inversion. The flow stitches the chains by location after global placement and orders them again once the clock tree is built, so that neighbouring flops share a leaf of the tree where they can.
 

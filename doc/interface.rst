@@ -13,13 +13,13 @@ Every port is timed against one clock in each mode. The budget of a port is the 
    ===========  ====================================  =========================
    mode         use                                   clock periods
    ===========  ====================================  =========================
-   functional   normal operation                      clk 1 ns, clk_reg 2 ns
-   BIST         memory test through the TAP           clk 1 ns, clk_reg 2 ns
+   functional   normal operation                      clk 0.9 ns, clk_reg 1.8 ns
+   BIST         memory test through the TAP           clk 0.9 ns, clk_reg 1.8 ns
    shift        scan shift (``scan_en`` high)         clk 10 ns
-   capture      scan capture, test mode set           clk 1 ns, clk_reg = clk
+   capture      scan capture, test mode set           clk 0.9 ns, clk_reg = clk
    ===========  ====================================  =========================
 
-``tck`` has a period of 20 ns in every mode and is asynchronous to ``clk``.
+``tck`` has a period of 20 ns in every mode and is asynchronous to ``clk``. The periods are those of release 1.5; up to release 1.4 ``clk`` ran at 1 ns and ``clk_reg`` at 2 ns, with the same budgets in picoseconds.
 
 Clocks and resets
 -----------------
@@ -98,7 +98,7 @@ Register interface
    ==================  =========  =====  ===========  =========================================
    port                direction  width  clock        budget
    ==================  =========  =====  ===========  =========================================
-   ``s_axi_awvalid``   in         1      clk_reg      1,000 ps (functional, BIST), 500 ps on clk
+   ``s_axi_awvalid``   in         1      clk_reg      1,000 ps (functional, BIST), 450 ps on clk
                                                       (capture)
    ``s_axi_awready``   out        1      clk_reg      as above
    ``s_axi_awaddr``    in         12     clk_reg      as above
@@ -119,7 +119,8 @@ Register interface
    ``s_axi_rdata``     out        32     clk_reg      as above
    ``s_axi_rresp``     out        2      clk_reg      as above
    ``reg_phase``       out        1      clk          400 ps
-   ``reg_irq``         out        1      clk_reg      400 ps
+   ``reg_irq``         out        1      clk_reg      400 ps (functional, BIST), 450 ps on clk
+                                                      (capture)
    ==================  =========  =====  ===========  =========================================
 
 The register interface is an AXI4-Lite slave with a 12-bit byte address and 32-bit data. ``clk_reg`` is ``clk`` divided by two inside the block, and every AXI4-Lite port is sampled and driven on its rising edge. Each rising edge of ``clk_reg`` is a rising edge of ``clk``, and its high phase is the first half of that ``clk`` cycle. ``reg_phase`` is high in each ``clk`` cycle that ends with a rising edge of ``clk_reg``, so a master on ``clk`` sees a transfer only at the end of a cycle in which ``reg_phase``, the valid and the ready are all high. Its inputs must be stable over both ``clk`` cycles of a ``clk_reg`` cycle. In test mode ``clk_reg`` is ``clk`` itself and ``reg_phase`` carries no meaning.
@@ -141,7 +142,7 @@ Scan
    ``scan_out``  out        12     clk    4 ns
    ============  =========  =====  =====  ==============
 
-Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` high selects shift, and test mode must be set through the TAP before a scan test.
+Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` high selects shift, and test mode must be set through the TAP before a scan test. Test mode switches ``clk_reg`` between the divided clock and ``clk`` in a mux that is not glitch free, so ``SCAN_CFG`` bit 0 may change, and ``tap_trst_n`` may be asserted during a test, only while ``clk`` is stopped low, and ``rst_n`` and ``reg_rst_n`` must be asserted together after test mode is left.
 
 TAP
 ---

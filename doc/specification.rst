@@ -719,26 +719,27 @@ The flow's functional repair gives spare slack back for power and area, and it d
 Rate control loop at 0.9 ns
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The loop stays 8 cycles, since the bitstream fixes it. Each step has one ``clk`` cycle of 0.9 ns. The worst setup slack into each step's registers at SS in func, on global routes (``make rate-loop-census``, run census-2), is below.
+The loop stays 8 cycles, since the bitstream fixes it, and no path in it has a multicycle exception. Each step has one ``clk`` cycle of 0.9 ns. The worst setup slack into each step's registers at SS in func, on the final layout's extraction (``make rate-loop-census``, a step of ``make signoff``, run signoff-18's build), is below. The census fails if any step is under the 25 ps bar.
 
 .. table:: Rate control loop at 0.9 ns
 
    =====  ======================================================  ============================  ==========
    cycle  step                                                    registers reached             slack (ps)
    =====  ======================================================  ============================  ==========
-   0      compare each lane size with the budget                  ``lane_fits``                 +327.4
-   1      select the lane                                         ``chosen_lane``, ``_size``,   +555.4
+   0      compare each lane size with the budget                  ``lane_fits``                 +329.0
+   1      select the lane                                         ``chosen_size``, ``_lane``,   +559.7
                                                                   ``_raw``
-   2      F_m and the stuffing count                              ``loop_fullness``,            +165.4
+   2      F_m and the stuffing count                              ``loop_fullness``,            +168.0
                                                                   ``dec_stuff``
-   3      table address and the peak                              table macro address,          +191.5
-                                                                  ``peak_fullness``
-   4, 5   table read, E_m registered with the window starts       ``history_*``, ``init_*``     +136.6
+   3      table address, the table's clock gate enable, and the   table macro address,          +335.7,
+          peak                                                    gate enable,                  +238.4,
+                                                                  ``peak_fullness``             +189.3
+   4, 5   table read, E_m registered with the window starts       ``history_*``, ``init_*``     +114.5
           that it gives
-   5      window of block m+2                                     ``win_start``                 +425.6
+   5      window of block m+2                                     ``win_start``                 +423.2
    =====  ======================================================  ============================  ==========
 
-The tightest step is the table read: the macro is clocked about 90 ps ahead of the registers, and its output passes 17 cells of the window arithmetic before ``history_coded_start``. Every step keeps more than 100 ps.
+The tightest step is the table read. The table macro is clocked 78 ps ahead of the registers (222 ps against 300 ps at SS), and its output passes 18 cells of the window arithmetic before ``history_coded_start``. Its slack is an estimate, because the macro has a typical view only, taken with the constraints' 10% derate. The census therefore runs the loop a second time with the table macro derated by 1.36, the ratio of the clock tree's SS to TT delay in this layout, and the step keeps +57.8 ps there, above the bar. The macro's clock lead is credited as built. The flow aims it 40 ps ahead of the registers and the tree builder leaves it earlier still, so a layout that lands it on its aim would give the step up to about 38 ps less, which the census of that layout would show. On global routes (run census-2) the step read +136.6 ps.
 
 The divided clock
 ^^^^^^^^^^^^^^^^^
@@ -747,7 +748,7 @@ Up to release 1.4 ``clk_reg`` was the output of the divider register through the
 
 Since release 1.5 ``clk_reg`` is ``clk`` passed by a clock gate (``u_clock_reset.u_reg_clock_gate``, an ``ICGx2`` in the layout) whose enable is the divider's next state, so the gate passes the ``clk`` pulse of every other cycle and each ``clk_reg`` edge is a ``clk`` edge. The clock gate's output is a continuous function of ``clk``, so a ``clk_reg`` register and a ``clk`` register trigger in the same simulation step and both sample the values from before the edge, as in the layout. The divider and its clearing chain are unchanged, so ``clk_reg`` restarts in the same phase after the resets and ``reg_phase`` is unchanged. The gate's test enable is tied low, so it never stands open under case analysis, and the clock mux after it still passes ``clk`` itself in test mode. ``clk_reg`` is now a pulse of half a ``clk`` cycle every 1.8 ns (edges 1, 2 and 5 of ``clk``), which matters only to a falling-edge element on ``clk_reg``, and there is none outside the lockup latches of shift mode. The gate stands at the root of the tree beside the divider and the mux, and the trim leaves it alone.
 
-The directed clock edge test (``make edge-test``) asserts the single edge of each case on the RTL, and fails on a copy with release 1.4's clock. In the layout the same edges follow from the hold checks of those paths: every ``clk`` to ``clk_reg`` path meets hold at FF in func (section Results), so each ``clk_reg`` register takes the value from before the edge. No timed gate-level simulation was run, because the simulator runs netlists without delays.
+The directed clock edge test (``make edge-test``) asserts the single edge of each case on the RTL, and fails on a copy with release 1.4's clock. In the layout the same edges follow from the hold checks of those paths: the hold check of both transfers is met at SS and FF in func (``make edge-timing`` on the hand-off netlist and parasitics: +24.0 and +12.6 ps for the dropped pair, +82.4 and +45.2 ps for the ``PEAK_FULLNESS`` read), so each ``clk_reg`` register takes the value from before the edge. No timed gate-level simulation was run, because the simulator runs netlists without delays.
 
 The gate also takes about 80 ps out of the ``clk_reg`` tree, whose divider register and mux had made it the later tree:
 
@@ -764,7 +765,7 @@ The gate also takes about 80 ps out of the ``clk_reg`` tree, whose divider regis
    ``clk_reg``  FF      211 to 216                       171.6 to 176.7, skew 5.2
    ===========  ======  ===============================  ===============================
 
-Release 1.3's figures are those of run signoff-15 and release 1.5's those of run signoff-18 (``make clock-report``). ``clk_reg`` now lands within the spread of ``clk``, 13 ps after its mean at SS, where it was about 80 ps after it. On global routes at SS in func the worst ``clk`` to ``clk_reg`` crossing has +175.5 ps and the worst ``clk_reg`` to ``clk`` crossing +264.7 ps (run census-2), against +122.1 and +178.8 ps with release 1.4's clock (run census-1).
+Release 1.3's figures are those of run signoff-15 and release 1.5's those of run signoff-18 (``make clock-report``). ``clk_reg`` now lands within the spread of ``clk``, 20.2 ps after its mean at SS (11.7 ps after the mean of the ungated registers), where it was about 80 ps after it. On global routes at SS in func the worst ``clk`` to ``clk_reg`` crossing has +175.5 ps and the worst ``clk_reg`` to ``clk`` crossing +264.7 ps (run census-2), against +122.1 and +178.8 ps with release 1.4's clock (run census-1).
 
 Flow at 0.9 ns
 ^^^^^^^^^^^^^^
@@ -773,7 +774,7 @@ Besides the two changes above (the memory test's paths timed in the functional r
 
 - The flow repairs setup to 30 ps on estimated wires, past the 25 ps bar, where 10 ps left the row-two adders at 21 to 22 ps at global route.
 - The trim of the RTL clock gates moves a gate to another tree net only if the move gains more than 3 ps on the estimate. A move that gained 1.9 ps landed ``u_flatness.u_threshold_gate`` 24.4 ps early once routed, past the tolerance of 20.5 ps. When the trim puts delay buffers ahead of a gate, the chain's input may then move to another tree net too, for a step smaller than a buffer.
-- The data path gate is aimed 10 ps early. The tree builder leaves that branch about 17 ps early at SS, and the trim's one delay buffer (30 ps at SS) put it 13 ps late, so the line store's block stages, aimed 18 ps later still, reached 356 ps at SS against the limit of 350 ps.
+- The data path gate is aimed 10 ps early. The tree builder leaves that branch about 17 ps early at SS, and the trim's one delay buffer (30 ps at SS) put it 13 ps late, so the line store's block stages, aimed 18 ps later still, reached 356 ps at SS against the limit of 350 ps. With the aim the latest ``clk`` register is a block stage at 325.3 ps, 24.7 ps under the limit. The landing check accepts each gate within 20.5 ps of its aim at SS, so the data path gate and a block stage gate that both landed late within that tolerance could still pass the limit; the clock report's insertion check, not the landing check, then fails the layout.
 - The list of tree nets that the trim may move a gate to leaves out other gates' delay buffers. The trim had read such a buffer after the trim of its own gate destroyed it, and the tree stage stopped.
 
 Abstract
@@ -784,7 +785,7 @@ The chip keeps the block's slot, so the LEF abstract must be release 1.3's byte 
 Targets
 ^^^^^^^
 
-Dynamic power scales with the clock, by 1/0.9. The macros' share (3 mW each 256x64 and 1 mW the table at 1.0 GHz) scales alike to 3.333 and 1.111 mW, and the configuration adds to the Liberty views the rest at 0.9 ns (2.354 and 0.617 mW). Release 1.3's 17.9 mW of logic and clock at the workload then becomes 19.9 mW, and the macros 34.4 mW, so the grade is expected at about 54.3 mW. The repair to 30 ps puts more cells on SLVT, expected under 10% of the cells against 1.6% in release 1.3, far under the limit of 35%. A layout of the grade with the repair to 10 ps read 54.0 mW with 4.8% SLVT and a static drop of 1.52% on VSS at the workload's power, against 2.4% (a sign-off run of commit ff558cc's flow with only power and drop). Release 1.5's own figures are in its run record: SLVT 7.0% of the cells, POWER.
+Dynamic power scales with the clock, by 1/0.9. The macros' share (3 mW each 256x64 and 1 mW the table at 1.0 GHz) scales alike to 3.333 and 1.111 mW, and the configuration adds to the Liberty views the rest at 0.9 ns (2.354 and 0.617 mW). Release 1.3's 17.9 mW of logic and clock at the workload then becomes 19.9 mW, and the macros 34.4 mW, so the grade is expected at about 54.3 mW. The repair to 30 ps puts more cells on SLVT, expected under 10% of the cells against 1.6% in release 1.3, far under the limit of 35%. A layout of the grade with the repair to 10 ps read 54.0 mW with 4.8% SLVT and a static drop of 1.52% on VSS at the workload's power, against 2.4% (a sign-off run of commit ff558cc's flow with only power and drop). Release 1.5's layout has 7.0% SLVT cells and draws 54.0 mW at the workload with a drop of 1.51% on VSS and 1.07% on VDD (run signoff-18; its run record gives those of the release run).
 
 .. table:: Targets of release 1.5
 

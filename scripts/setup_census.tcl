@@ -7,7 +7,8 @@
 # OUT (table of endpoints), PAIRS (table of group pairs), PATHS (report of the
 # worst paths), CLOCKS (worst slack by launch and capture clock), PROPAGATED (1 once the tree is built), GLOBAL_ROUTE (1: routed
 # globally again and parasitics from the routes, 0: from placement),
-# ROUTING_LAYER_ADJUSTMENT, THREADS.
+# ROUTING_LAYER_ADJUSTMENT, THREADS; SPEF (extracted parasitics, which take
+# the place of both) and MACRO_LATE_DERATE (a macro and its late derate).
 
 proc need { name } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
@@ -33,7 +34,19 @@ if { [need PROPAGATED] } {
 source [need FLOW_DIR]/sdc_exceptions.tcl
 source [need LAYER_RC]
 set_routing_layers -signal M2-M7 -clock M5-M7
-if { [need GLOBAL_ROUTE] } {
+# a slower view of one macro, for a run that bounds its typical-only timing
+if { [info exists ::env(MACRO_LATE_DERATE)] && $::env(MACRO_LATE_DERATE) ne "" } {
+  lassign $::env(MACRO_LATE_DERATE) macro derate
+  set_timing_derate -cell_delay -late $derate [get_lib_cells */$macro]
+}
+if { [info exists ::env(SPEF)] && $::env(SPEF) ne "" } {
+  if { ![file exists $::env(SPEF)] } {
+    puts "FAIL setup census: no parasitics $::env(SPEF)"
+    exit 1
+  }
+  read_spef $::env(SPEF)
+  set parasitics extracted
+} elseif { [need GLOBAL_ROUTE] } {
   # the global routes of the stage are not kept in the database, so they are
   # made again here with the flow's layers and adjustment
   set_global_routing_layer_adjustment M2-M7 [need ROUTING_LAYER_ADJUSTMENT]

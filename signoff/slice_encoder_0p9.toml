@@ -148,12 +148,11 @@ reason = "bits 63 to 61 of a pixel pair are reserved and ignored"
 [power]
 workload = "test=workload"
 # each fakeram_256x64 counts at 3 mW and the fakeram7_64x28 at 1 mW at 1.0 GHz, and both scale with the
-# clock to 3.333 and 1.111 mW at 0.9 ns, since the workload accesses them per cycle. At 1.0 GHz the Liberty
-# views gave the line-store macros 0.906 to 0.912 mW, the rate-buffer macros 0.772 and 0.776 mW and the
-# table 0.445 mW, and these scale alike, so the rest that is added scales too: 2.119 and 0.555 mW at
-# 1.0 GHz become 2.354 and 0.617 mW.
-macro_mw.fakeram_256x64 = 2.354
-macro_mw.fakeram7_64x28 = 0.617
+# clock to 3.333 and 1.111 mW at 0.9 ns, since the workload accesses them per cycle. At 0.9 ns the Liberty
+# views give the line-store macros 0.984 to 0.990 mW, the rate-buffer macros 0.836 and 0.844 mW (0.958 mW
+# on average over the ten) and the table 0.476 mW at the workload (run signoff-18), so these add the rest.
+macro_mw.fakeram_256x64 = 2.376
+macro_mw.fakeram7_64x28 = 0.635
 
 # the feed points are generated with the floorplan and committed; they must stay those of the layout
 [[rebuilt]]
