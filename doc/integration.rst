@@ -24,8 +24,8 @@ Release 1.5 is release 1.4's function as a faster speed grade: ``clk`` at 0.9 ns
                                                                            edges; ``reg_phase`` as before
    ``clk`` insertion at SS     287 to 324 ps, skew 36.6 ps                 284.2 to 325.3 ps, skew 41.1 ps
    register clock at SS        395 to 402 ps                               314.5 to 322.9 ps
-   power at the workload       48.9 mW                                     54.0 mW
-   static drop at the          1.38% VSS, 0.99% VDD                        1.51% VSS, 1.07% VDD
+   power at the workload       48.9 mW                                     54.2 mW
+   static drop at the          1.38% VSS, 0.99% VDD                        1.52% VSS, 1.08% VDD
    workload
    timing models               1.0 ns, register ports on a 2.0 ns clock    0.9 ns, register ports on a 1.8 ns clock
    pins, outline, bumps, LEF   as listed below                             the same, LEF byte for byte
@@ -48,7 +48,7 @@ The register clock now arrives about 80 ps earlier than in releases 1.3 and 1.4,
    register    FF      171.6 to 176.7  5.2
    ==========  ======  ==============  =====
 
-The power grid, the bumps and the feed points are those of release 1.3. The block drops 1.51% on VSS and 1.07% on VDD at the workload's 54.0 mW, so a chip that holds the whole path to 2.4% at the workload has 0.88% left for its package and grid, against 0.93% before. The figures of release 1.5 come from its release run signoff-19, and the sections below describe release 1.0 unless they say otherwise.
+The power grid, the bumps and the feed points are those of release 1.3. The block drops 1.52% on VSS and 1.08% on VDD at the workload's 54.2 mW, so a chip that holds the whole path to 2.4% at the workload has 0.88% left for its package and grid, against 0.93% before. The figures of release 1.5 come from its release run signoff-19, and the sections below describe release 1.0 unless they say otherwise.
 
 Release 1.4
 -----------

@@ -785,7 +785,7 @@ The chip keeps the block's slot, so the LEF abstract must be release 1.3's byte 
 Targets
 ^^^^^^^
 
-Dynamic power scales with the clock, by 1/0.9. The macros' share (3 mW each 256x64 and 1 mW the table at 1.0 GHz) scales alike to 3.333 and 1.111 mW, and the configuration adds to the Liberty views the rest at 0.9 ns (2.354 and 0.617 mW). Release 1.3's 17.9 mW of logic and clock at the workload then becomes 19.9 mW, and the macros 34.4 mW, so the grade is expected at about 54.3 mW. The repair to 30 ps puts more cells on SLVT, expected under 10% of the cells against 1.6% in release 1.3, far under the limit of 35%. A layout of the grade with the repair to 10 ps read 54.0 mW with 4.8% SLVT and a static drop of 1.52% on VSS at the workload's power, against 2.4% (a sign-off run of commit ff558cc's flow with only power and drop). Release 1.5's layout has 7.0% SLVT cells and draws 54.0 mW at the workload with a drop of 1.51% on VSS and 1.07% on VDD (run signoff-18; its run record gives those of the release run).
+Dynamic power scales with the clock, by 1/0.9. The macros' share (3 mW each 256x64 and 1 mW the table at 1.0 GHz) scales alike to 3.333 and 1.111 mW, and the configuration adds to the Liberty views the rest at 0.9 ns (2.354 and 0.617 mW). Release 1.3's 17.9 mW of logic and clock at the workload then becomes 19.9 mW, and the macros 34.4 mW, so the grade is expected at about 54.3 mW. The repair to 30 ps puts more cells on SLVT, expected under 10% of the cells against 1.6% in release 1.3, far under the limit of 35%. A layout of the grade with the repair to 10 ps read 54.0 mW with 4.8% SLVT and a static drop of 1.52% on VSS at the workload's power, against 2.4% (a sign-off run of commit ff558cc's flow with only power and drop). Release 1.5's layout has 7.0% SLVT cells and draws 54.0 mW at the workload with a drop of 1.51% on VSS and 1.07% on VDD (run signoff-18, with the macros' power taken from release 1.3's Liberty figures; the release run signoff-19, with the grade's own, reads 54.2 mW and 1.52% and 1.08%).
 
 .. table:: Targets of release 1.5
 

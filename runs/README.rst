@@ -51,5 +51,6 @@ Each row is one run of the flow that decided something. Slack is the worst figur
    census-1, 5886af3, global route at 0.9 ns; release 1.4's RTL with release 1.3's flow; 4 endpoints under 25 ps in func and 5 in capture, +21.3 (n), 0, +8.0 (n), n/a, n/a, n/a, census-1.rst
    census-2, b7a0ff0, global route at 0.9 ns; the grade's RTL and flow; no endpoint under 25 ps in func or capture, +40.6 (o), 0, n/a, n/a, n/a, n/a, census-2.rst
    signoff-18, (p), SIGNOFF PASS (recorded; the 0.9 ns grade); own checks of the layout passed, +54.5, 0, +9.1, 0, 0, 7923, signoff-19.rst
+   signoff-19, ffd38a8, SIGNOFF PASS (release bars; release 1.5); every own check and the signed hand-off passed, +54.5, 0, +9.1, 0, 0, 7923, signoff-19.rst
 
 Area is the placed standard-cell area with scan flops, without taps. (a) The first clock-tree run used the working tree between commits a117d77 and dfba786, with 5 lanes. (b) Run eco-1 set the ECO stage's setup margin to 25 ps on make's command line and left the RTL checks out; its goals check failed for want of the bench's figure. (c) Runs hold-1a, hold-1b and hold-1d changed settings of commit 7b1a16e's parent or of 7b1a16e itself in a copy: margin 8 alone, margin 8 with padding of missing ends only, and 7b1a16e without the router's crosstalk repair; slacks of hold-1b and hold-1d are the ECO stage's on extracted wires, the others sign-off's. (d) Run hold-2 traced the layout of release 1.0 (run signoff-9) and tried a copy without the hold buffers beyond the margin; it changed no file of the flow. (e) Flow timing on extracted wires, worst over the four modes, not sign-off's. (f) Run peak-clear-1 ran the configuration of release 1.1 on the working tree after commit 089781e, with the bench patch of commit 6f88209 not yet committed. (g) Run rebuild-1 gave both final DEFs the checksums of the releases and failed one planted fault in each configuration, whose reference run failed in the sign-off's copy of a project over 3 GB. (h) Trials 1 to 3 ran in copies of commits 2702552 and 72f7027 with changes not yet committed, trials 4 to 7 on the working tree between 0eef76d and the commit of release 1.2; the figures are those of trial 7. (i) Run signoff-11 recorded the figures of commit 87b6e55's layout. The reference run of the planted fault ``clock_tree_weak`` failed there, since placement estimates read the tree up to 365 ps, and the fault judges against 380 ps since. (k) Run spares-2 ran commit 9372dda's parent with the rule that the trim never weakens a buffer, in a copy; run spares-3 is the layout of 9372dda, whose second trim pass gave ``clk`` 287.1 to 323.7 ps and 1,597 hold buffers. (l) Run eco-2 ran commit 85bb252's ECO stage (parasitics from the sign-off's extractor, hold judged at TT, margin 8 ps) on the layout of run spares-3 in a copy, with the sign-off's checks slack and corners only. (m) Run pairs-dropped-1 ran the working tree between commits 35dac3a and 83132ec, whose ECO gives the same wiring. (j) Run gate-activity-1 ran ``make gate-activity`` on the working tree between commits 05aaa7a and d53adce, with the check as committed in d53adce; the CI rehearsal of commit 9df5b8f gave the same figures. (n) Slack at SS in func and hold at FF from the flow's estimates on global routes, at 0.9 ns. (o) Slack at SS in func from the census on global routes made again. (p) Run signoff-18 ran commit 1aad2d0 with release 1.5's goals, which the next commit holds; its layout is that of commit b7a0ff0.
