@@ -8,7 +8,9 @@ module clock_reset (
   output logic core_reset_early,
   output logic core_reset_reg,
   output logic reg_reset,
-  output logic reg_phase
+  output logic reg_phase,
+  output logic core_port_open,
+  output logic reg_port_open
 );
 
   // The core reset lags its register-domain copy by four cycles, so the AXI4-Lite
@@ -28,6 +30,12 @@ module clock_reset (
   logic                        core_reset_reg_q;
   logic                        reg_reset_n_held;
   logic                        reg_reset_sync;
+  logic                        core_reset_pending;
+  // the divider needs only its reset
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                        divider_reset_pending;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                        reg_reset_pending;
 
   // divider clearing chain
   assign both_resets_n = rst_n | reg_rst_n;
@@ -35,7 +43,8 @@ module clock_reset (
   reset_sync u_divider_reset_sync (
     .clk           (clk),
     .async_reset_n (both_resets_n),
-    .reset         (divider_hold)
+    .reset         (divider_hold),
+    .reset_pending (divider_reset_pending)
   );
 
   always_ff @(posedge clk) begin
@@ -82,7 +91,8 @@ module clock_reset (
   reset_sync u_core_reset_sync (
     .clk           (clk),
     .async_reset_n (rst_n),
-    .reset         (core_reset_early)
+    .reset         (core_reset_early),
+    .reset_pending (core_reset_pending)
   );
 
   always_ff @(posedge clk) begin
@@ -99,8 +109,17 @@ module clock_reset (
   reset_sync u_reg_reset_sync (
     .clk           (clk_reg),
     .async_reset_n (reg_reset_n_held),
-    .reset         (reg_reset_sync)
+    .reset         (reg_reset_sync),
+    .reset_pending (reg_reset_pending)
   );
+
+  // Port qualifiers: low from the fall of a reset port until the reset that
+  // it starts has ended in the logic behind the port. The ready and valid
+  // outputs are ANDed with them, so that no port takes a transfer between the
+  // fall of its reset port and the synchronized reset, also after a pulse
+  // shorter than a clock cycle.
+  assign core_port_open = ~core_reset_pending & ~|core_reset_delay;
+  assign reg_port_open = ~reg_reset_pending;
 
   // raw resets in test mode
   reset_mux u_core_reset_mux (

@@ -1,6 +1,7 @@
 module link_output (
   input  logic        clk,
   input  logic        reset,
+  input  logic        port_open,
 
   output logic        fifo_read,
   input  logic        fifo_read_valid,
@@ -9,6 +10,7 @@ module link_output (
   input  logic        fifo_empty,
 
   output logic        enc_valid,
+  output logic        word_held,
   input  logic        enc_ready,
   output logic [63:0] enc_data,
   output logic        enc_last,
@@ -23,17 +25,21 @@ module link_output (
   logic        slice_end;
   logic        slice_end_prev;
 
+  // The port register's word is offered while the port is open, which it is
+  // not from the fall of the reset port until the reset reaches this unit.
+  assign enc_valid = word_held & port_open;
+
   // read unless the port and the skid word are both full
-  assign fifo_read = ~fifo_empty & ~(enc_valid & skid_valid);
-  assign port_free = ~enc_valid | enc_ready;
+  assign fifo_read = ~fifo_empty & ~(word_held & skid_valid);
+  assign port_free = ~word_held | (enc_valid & enc_ready);
 
   // port register and skid word
   always_ff @(posedge clk) begin
     if (reset) begin
-      enc_valid <= 1'b0;
+      word_held <= 1'b0;
       skid_valid <= 1'b0;
     end else if (port_free) begin
-      enc_valid <= skid_valid | fifo_read_valid;
+      word_held <= skid_valid | fifo_read_valid;
       skid_valid <= skid_valid & fifo_read_valid;
     end else begin
       skid_valid <= skid_valid | fifo_read_valid;

@@ -2,6 +2,7 @@ module mbist (
   input  logic        clk,
   input  logic        reset,
   input  logic        bist_request,
+  input  logic        bist_again,
   input  logic        bist_inhibit,
   input  logic        core_stopped,
   output logic        bist_busy,
@@ -43,7 +44,10 @@ module mbist (
   logic       last_count;
   logic       last_element;
   logic       request_seen;
+  logic       again_seen;
   logic       request_rise;
+  logic       request_again;
+  logic       request_new;
   logic       request_fall;
   logic       pending;
   logic       start;
@@ -62,24 +66,30 @@ module mbist (
   assign step_invert = (element == 3'd1 || element == 3'd3) ? step : (element == 3'd2 || element == 3'd4) ? ~step : 1'b0;
   assign step_addr = down ? ~count : count;
 
-  // request edges
-  // a rising edge asks for a run, which waits until the encoder is stopped and
-  // the inhibit is clear, and a falling edge (TAP reset) stops it
+  // requests
+  // The rise of the request, or a change of bist_again while it is high, asks
+  // for a run, which waits until the encoder is stopped and the inhibit is
+  // clear; a request during a run stops it and starts it again. The fall of
+  // the request (TAP reset) withdraws a waiting request and stops a run.
   assign request_rise = bist_request & ~request_seen;
+  assign request_again = bist_request & request_seen & (bist_again ^ again_seen);
+  assign request_new = request_rise | request_again;
   assign request_fall = ~bist_request & request_seen;
   assign start = phase == IDLE && pending && !request_fall && core_stopped && !bist_inhibit;
 
-  // the gated clock must run while an edge is unseen or a run is due
-  assign bist_busy = (bist_request ^ request_seen) | pending | phase != IDLE;
+  // the gated clock must run while a change is unseen or a run is due
+  assign bist_busy = (bist_request ^ request_seen) | (bist_again ^ again_seen) | pending | phase != IDLE;
 
   // the request that is up at reset is taken as seen, so reset starts no run
   always_ff @(posedge clk) begin
     if (reset) begin
       request_seen <= bist_request;
+      again_seen <= bist_again;
       pending <= 1'b0;
     end else begin
       request_seen <= bist_request;
-      if (request_rise) begin
+      again_seen <= bist_again;
+      if (request_new) begin
         pending <= 1'b1;
       end else if (start || request_fall) begin
         pending <= 1'b0;
@@ -97,7 +107,7 @@ module mbist (
       count <= 8'd0;
       step <= 1'b0;
       drain_count <= 2'd0;
-    end else if (phase != IDLE && phase != REST && request_fall) begin
+    end else if (phase != IDLE && phase != REST && (request_fall || request_new)) begin
       phase <= IDLE;
       active_q <= 1'b0;
     end else begin
@@ -157,10 +167,10 @@ module mbist (
       bist_checker <= 1'b0;
       bist_clear <= 1'b0;
     end else begin
-      bist_ce <= phase == RUN && !request_fall;
+      bist_ce <= phase == RUN && !request_fall && !request_new;
       bist_we <= step_we;
       bist_addr <= step_addr;
-      bist_table_ce <= phase == RUN && !request_fall && count[7:6] == 2'b00;
+      bist_table_ce <= phase == RUN && !request_fall && !request_new && count[7:6] == 2'b00;
       bist_table_addr <= step_addr[5:0];
       bist_invert <= step_invert;
       bist_checker <= background;
@@ -174,11 +184,11 @@ module mbist (
       bist_done <= 1'b0;
       bist_pass <= 1'b0;
       bist_fail_map <= 11'd0;
-    end else if (request_rise || start) begin
+    end else if (request_new || start) begin
       bist_done <= 1'b0;
       bist_pass <= 1'b0;
       bist_fail_map <= 11'd0;
-    end else if (phase == DRAIN && drain_count == DRAIN_CYCLES && !request_fall) begin
+    end else if (phase == DRAIN && drain_count == DRAIN_CYCLES && !request_fall && !request_new) begin
       bist_done <= 1'b1;
       bist_pass <= ~|bist_fail;
       bist_fail_map <= bist_fail;

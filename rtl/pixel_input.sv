@@ -2,6 +2,7 @@ module pixel_input (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
+  input  logic         port_open,
 
   input  logic         pix_valid,
   output logic         pix_ready,
@@ -77,6 +78,7 @@ module pixel_input (
   logic         unit_free;
 
   logic ready_next;
+  logic ready_q;
 
   // port registers
   always_ff @(posedge clk) begin
@@ -262,10 +264,13 @@ module pixel_input (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pix_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      pix_ready <= ready_next;
+      ready_q <= ready_next;
     end
   end
+
+  // low from the fall of the reset port, before the reset reaches this unit
+  assign pix_ready = ready_q & port_open;
 
 endmodule

@@ -257,7 +257,7 @@ module rate_buffer (
   assign fifo_read_data = queue_data[0];
   assign fifo_read_last = queue_last[0];
   assign fifo_empty = queue_count == 2'd0;
-  assign fifo_drained = fifo_empty & (used == 10'd0);
+  assign fifo_drained = fifo_empty & (used == 10'd0) & (return_count == 2'd0);
 
   // packer overrun
   overrun_check: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(word_valid && used == 10'(DEPTH)));

@@ -2,6 +2,8 @@ module reg_block (
   input  logic        clk_reg,
   input  logic        reg_reset,
   input  logic        core_reset_reg,
+  input  logic        reg_port_open,
+  input  logic        core_port_open,
   input  logic        axi_inhibit,
 
   input  logic        s_axi_awvalid,
@@ -97,6 +99,13 @@ module reg_block (
   logic        aw_full_next;
   logic        w_full_next;
   logic        ready_allowed;
+  logic        axi_inhibit_sync;
+  logic        arready_q;
+  logic        awready_q;
+  logic        wready_q;
+  logic        rvalid_q;
+  logic        bvalid_q;
+  logic        irq_q;
   logic        read_done;
   logic        write_done;
 
@@ -201,7 +210,25 @@ module reg_block (
   assign ar_full_next = (ar_full & ~(state == READ_RESP && read_done)) | (s_axi_arvalid & s_axi_arready);
   assign aw_full_next = (aw_full & ~(state == WRITE_RESP && write_done)) | (s_axi_awvalid & s_axi_awready);
   assign w_full_next = (w_full & ~(state == WRITE_RESP && write_done)) | (s_axi_wvalid & s_axi_wready);
-  assign ready_allowed = ~reg_reset & ~core_reset_reg & ~axi_inhibit & table_port_ready & state_next == ACCEPT & ~ar_full_next;
+  assign ready_allowed = ~reg_reset & ~core_reset_reg & ~axi_inhibit_sync & table_port_ready & state_next == ACCEPT & ~ar_full_next;
+
+  // SCAN_CFG bit 2 comes from the TAP
+  synchronizer u_inhibit_synchronizer (
+    .clk (clk_reg),
+    .d   (axi_inhibit),
+    .q   (axi_inhibit_sync)
+  );
+
+  // The ready and valid outputs are low from the fall of a reset port until
+  // its reset has ended here: the ready outputs for either reset, since the
+  // core's reset also closes the register port, and the valid outputs and the
+  // interrupt for the register domain's reset.
+  assign s_axi_arready = arready_q & reg_port_open & core_port_open;
+  assign s_axi_awready = awready_q & reg_port_open & core_port_open;
+  assign s_axi_wready = wready_q & reg_port_open & core_port_open;
+  assign s_axi_rvalid = rvalid_q & reg_port_open;
+  assign s_axi_bvalid = bvalid_q & reg_port_open;
+  assign reg_irq = irq_q & reg_port_open;
 
   // the BIST controller sits at the far edge of the block, and its state
   // reaches the read data through a flop so the path fits one clk period in
@@ -216,17 +243,17 @@ module reg_block (
       ar_full <= 1'b0;
       aw_full <= 1'b0;
       w_full <= 1'b0;
-      s_axi_arready <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
+      arready_q <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
     end else begin
       state <= state_next;
       ar_full <= ar_full_next;
       aw_full <= aw_full_next;
       w_full <= w_full_next;
-      s_axi_arready <= ready_allowed & ~aw_full_next & ~w_full_next;
-      s_axi_awready <= ready_allowed & ~aw_full_next;
-      s_axi_wready <= ready_allowed & ~w_full_next;
+      arready_q <= ready_allowed & ~aw_full_next & ~w_full_next;
+      awready_q <= ready_allowed & ~aw_full_next;
+      wready_q <= ready_allowed & ~w_full_next;
     end
   end
 
@@ -246,35 +273,35 @@ module reg_block (
   // responses
   always_ff @(posedge clk_reg) begin
     if (reg_reset) begin
-      s_axi_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
       s_axi_rdata <= 32'd0;
       s_axi_rresp <= OKAY;
-      s_axi_bvalid <= 1'b0;
+      bvalid_q <= 1'b0;
       s_axi_bresp <= OKAY;
     end else begin
       if (read_done) begin
-        s_axi_rvalid <= 1'b0;
+        rvalid_q <= 1'b0;
       end else if (state == ACCEPT && ar_full && !(read_table && !table_blocked)) begin
-        s_axi_rvalid <= 1'b1;
+        rvalid_q <= 1'b1;
         s_axi_rdata <= read_value;
         s_axi_rresp <= read_known ? OKAY : SLVERR;
       end else if (state == TABLE && !table_we && table_req && table_ack) begin
-        s_axi_rvalid <= 1'b1;
+        rvalid_q <= 1'b1;
         s_axi_rdata <= {4'd0, table_rdata};
         s_axi_rresp <= OKAY;
       end else if (state == TABLE && !table_we && core_reset_reg) begin
-        s_axi_rvalid <= 1'b1;
+        rvalid_q <= 1'b1;
         s_axi_rdata <= 32'd0;
         s_axi_rresp <= SLVERR;
       end
 
       if (write_done) begin
-        s_axi_bvalid <= 1'b0;
+        bvalid_q <= 1'b0;
       end else if (write_here && !(write_table && table_write_allowed)) begin
-        s_axi_bvalid <= 1'b1;
+        bvalid_q <= 1'b1;
         s_axi_bresp <= write_known ? OKAY : SLVERR;
       end else if (state == TABLE && table_we && (core_reset_reg || (table_req && table_ack))) begin
-        s_axi_bvalid <= 1'b1;
+        bvalid_q <= 1'b1;
         // an access that the core has done answers OKAY even if its reset follows
         s_axi_bresp <= (table_req && table_ack) ? OKAY : SLVERR;
       end
@@ -372,10 +399,10 @@ module reg_block (
   always_ff @(posedge clk_reg) begin
     if (reg_reset) begin
       irq_status <= 4'd0;
-      reg_irq <= 1'b0;
+      irq_q <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_set;
-      reg_irq <= |(irq_status & irq_enable);
+      irq_q <= |(irq_status & irq_enable);
     end
   end
 

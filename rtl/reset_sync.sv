@@ -1,7 +1,8 @@
 module reset_sync (
   input  logic clk,
   input  logic async_reset_n,
-  output logic reset
+  output logic reset,
+  output logic reset_pending
 );
 
   logic [1:0] release_stage;
@@ -22,5 +23,9 @@ module reset_sync (
   end
 
   assign reset = assert_stage[1];
+
+  // high from the fall of the reset port, through the release stages that it
+  // clears at once, until the synchronized reset has ended
+  assign reset_pending = ~release_stage[1] | assert_stage[0] | assert_stage[1];
 
 endmodule

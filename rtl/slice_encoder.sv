@@ -58,6 +58,8 @@ module slice_encoder #(
   logic core_reset_early;
   logic core_reset_reg;
   logic reg_reset;
+  logic core_port_open;
+  logic reg_port_open;
   logic test_mode;
   logic datapath_enable;
   logic bist_clock_enable;
@@ -177,15 +179,17 @@ module slice_encoder #(
   logic        bist_clear;
   logic [10:0] bist_fail;
   logic        bist_request;
+  logic        bist_again;
   logic        bist_inhibit;
   logic        bist_busy;
   logic        bist_done;
   logic        bist_pass;
   logic [10:0] bist_fail_map;
   logic        core_stopped;
+  logic        enc_word_held;
 
   // stopped only once every word of the last slice has left the port
-  assign core_stopped = ~cfg_enable & ~slice_open & ~store_busy & loop_idle & ~packer_busy & fifo_drained & ~enc_valid;
+  assign core_stopped = ~cfg_enable & ~slice_open & ~store_busy & loop_idle & ~packer_busy & fifo_drained & ~enc_word_held;
   assign input_hold = bist_active;
 
   // clock gates of the data path and the test controller
@@ -216,13 +220,16 @@ module slice_encoder #(
     .core_reset_early (core_reset_early),
     .core_reset_reg (core_reset_reg),
     .reg_reset      (reg_reset),
-    .reg_phase      (reg_phase)
+    .reg_phase      (reg_phase),
+    .core_port_open (core_port_open),
+    .reg_port_open  (reg_port_open)
   );
 
   pixel_input u_pixel_input (
     .clk                (clk),
     .reset              (core_reset),
     .scan_en            (scan_en),
+    .port_open          (core_port_open),
     .pix_valid          (pix_valid),
     .pix_ready          (pix_ready),
     .pix_data           (pix_data),
@@ -436,12 +443,14 @@ module slice_encoder #(
   link_output u_link_output (
     .clk              (clk),
     .reset            (core_reset),
+    .port_open        (core_port_open),
     .fifo_read        (fifo_read),
     .fifo_read_valid  (fifo_read_valid),
     .fifo_read_data   (fifo_read_data),
     .fifo_read_last   (fifo_read_last),
     .fifo_empty       (fifo_empty),
     .enc_valid        (enc_valid),
+    .word_held        (enc_word_held),
     .enc_ready        (enc_ready),
     .enc_data         (enc_data),
     .enc_last         (enc_last),
@@ -452,6 +461,8 @@ module slice_encoder #(
     .clk_reg            (clk_reg),
     .reg_reset          (reg_reset),
     .core_reset_reg     (core_reset_reg),
+    .reg_port_open      (reg_port_open),
+    .core_port_open     (core_port_open),
     .axi_inhibit        (axi_inhibit),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
@@ -505,6 +516,7 @@ module slice_encoder #(
     .bist_inhibit  (bist_inhibit),
     .axi_inhibit   (axi_inhibit),
     .bist_request  (bist_request),
+    .bist_again    (bist_again),
     .bist_done     (bist_done),
     .bist_pass     (bist_pass),
     .bist_fail_map (bist_fail_map)
@@ -514,6 +526,7 @@ module slice_encoder #(
     .clk             (clk_bist),
     .reset           (core_reset),
     .bist_request    (bist_request),
+    .bist_again      (bist_again),
     .bist_inhibit    (bist_inhibit),
     .core_stopped    (core_stopped),
     .bist_busy       (bist_busy),

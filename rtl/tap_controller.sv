@@ -13,6 +13,7 @@ module tap_controller #(
   output logic        bist_inhibit,
   output logic        axi_inhibit,
   output logic        bist_request,
+  output logic        bist_again,
   input  logic        bist_done,
   input  logic        bist_pass,
   input  logic [10:0] bist_fail_map
@@ -53,6 +54,8 @@ module tap_controller #(
   logic [2:0]  scan_cfg;
   logic        run_request;
   logic        run_again;
+  logic        again_sync;
+  logic        inhibit_sync;
   logic        done_sync;
 
   // state machine
@@ -156,22 +159,25 @@ module tap_controller #(
   end
 
   // run request
-  // The BIST controller starts a run on each rising edge of the request and
-  // stops a run on a falling edge. A request that is already high therefore
-  // drops for one tck cycle before it rises again.
+  // run_request rises at the first request and falls at a TAP reset, and
+  // run_again toggles at each request while run_request is high. Each request
+  // or reset thus changes one of them at the Update-DR edge itself, and the
+  // BIST controller sees it without a later tck edge.
   always_ff @(posedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       run_request <= 1'b0;
-      run_again <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
       run_request <= 1'b0;
-      run_again <= 1'b0;
     end else if (state == UPDATE_DR && instruction == BIST_RUN && dr_shift[0]) begin
-      run_request <= ~run_request;
-      run_again <= run_request;
-    end else if (run_again) begin
       run_request <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
       run_again <= 1'b0;
+    end else if (state == UPDATE_DR && instruction == BIST_RUN && dr_shift[0] && run_request) begin
+      run_again <= ~run_again;
     end
   end
 
@@ -193,15 +199,36 @@ module tap_controller #(
     .Y (test_mode)
   );
 
-  assign bist_inhibit = scan_cfg[1];
+  // SCAN_CFG bit 2 is synchronized into clk_reg by the register block
   assign axi_inhibit = scan_cfg[2];
 
   // crossings to and from clk
+  // A TAP reset clears run_request and SCAN_CFG bit 1 at once, and may also
+  // toggle run_again. The request passes two stages and the other two three,
+  // so the controller sees the request withdrawn no later than the inhibit
+  // released or a toggle, and starts no run from a withdrawn request.
   synchronizer u_request_synchronizer (
     .clk (clk),
     .d   (run_request),
     .q   (bist_request)
   );
+
+  synchronizer u_again_synchronizer (
+    .clk (clk),
+    .d   (run_again),
+    .q   (again_sync)
+  );
+
+  synchronizer u_inhibit_synchronizer (
+    .clk (clk),
+    .d   (scan_cfg[1]),
+    .q   (inhibit_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    bist_again <= again_sync;
+    bist_inhibit <= inhibit_sync;
+  end
 
   synchronizer u_done_synchronizer (
     .clk (tap_tck),
