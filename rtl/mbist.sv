@@ -89,10 +89,11 @@ module mbist (
     end else begin
       request_seen <= bist_request;
       again_seen <= bist_again;
-      if (request_new) begin
-        pending <= 1'b1;
-      end else if (start || request_fall) begin
+      // a run that starts now also answers a request of the same cycle
+      if (start || request_fall) begin
         pending <= 1'b0;
+      end else if (request_new) begin
+        pending <= 1'b1;
       end
     end
   end

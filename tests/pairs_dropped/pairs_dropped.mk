@@ -1,9 +1,9 @@
 # proof of IRQ_STATUS bit 3 (pairs_dropped) and IRQ_ENABLE bit 3 on the
-# reg_block of release 1.4, and its refutation on two variants of that block
+# register block, and its refutation on two variants of that block
 
 PAIRS_PROOF_DIR := $(BUILD)/proofs/pairs_dropped
 PAIRS_PROOF_RTL ?= rtl/reg_block.sv
-PAIRS_PROOF_FILES := tests/pairs_dropped/pairs_dropped_check.sv tests/pairs_dropped/pairs_dropped.sby
+PAIRS_PROOF_FILES := tests/pairs_dropped/pairs_dropped_check.sv tests/pairs_dropped/pairs_dropped.sby rtl/synchronizer.sv
 
 # one run in a folder of its own, patched for a variant
 # a variant must fail its named assertion in the base case, because a failed

@@ -2,6 +2,8 @@ module pairs_dropped_check (
   input  logic        clk_reg,
   input  logic        reg_reset,
   input  logic        core_reset_reg,
+  input  logic        reg_port_open,
+  input  logic        core_port_open,
   input  logic        axi_inhibit,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -100,7 +102,7 @@ module pairs_dropped_check (
 
       // interrupt output
       if (!$past(reg_reset)) begin
-        irq_output: assert (reg_irq == |$past(u_reg_block.irq_status[3:0] & u_reg_block.irq_enable[3:0]));
+        irq_output: assert (reg_irq == (reg_port_open && |$past(u_reg_block.irq_status[3:0] & u_reg_block.irq_enable[3:0])));
       end
     end
   end
