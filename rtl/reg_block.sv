@@ -100,6 +100,8 @@ module reg_block (
   logic        w_full_next;
   logic        ready_allowed;
   logic        axi_inhibit_sync;
+  logic        core_open_seen;
+  logic        ready_open;
   logic        arready_q;
   logic        awready_q;
   logic        wready_q;
@@ -222,10 +224,17 @@ module reg_block (
   // The ready and valid outputs are low from the fall of a reset port until
   // its reset has ended here: the ready outputs for either reset, since the
   // core's reset also closes the register port, and the valid outputs and the
-  // interrupt for the register domain's reset.
-  assign s_axi_arready = arready_q & reg_port_open & core_port_open;
-  assign s_axi_awready = awready_q & reg_port_open & core_port_open;
-  assign s_axi_wready = wready_q & reg_port_open & core_port_open;
+  // interrupt for the register domain's reset. The core's qualifier changes
+  // on clk edges, so it is also taken on clk_reg and the ready outputs open
+  // only on a clk_reg edge.
+  always_ff @(posedge clk_reg) begin
+    core_open_seen <= core_port_open;
+  end
+
+  assign ready_open = reg_port_open & core_port_open & core_open_seen;
+  assign s_axi_arready = arready_q & ready_open;
+  assign s_axi_awready = awready_q & ready_open;
+  assign s_axi_wready = wready_q & ready_open;
   assign s_axi_rvalid = rvalid_q & reg_port_open;
   assign s_axi_bvalid = bvalid_q & reg_port_open;
   assign reg_irq = irq_q & reg_port_open;
