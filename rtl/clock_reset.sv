@@ -10,6 +10,7 @@ module clock_reset (
   output logic reg_reset,
   output logic reg_phase,
   output logic core_port_open,
+  output logic core_reg_port_open,
   output logic reg_port_open
 );
 
@@ -36,6 +37,11 @@ module clock_reset (
   logic                        divider_reset_pending;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                        reg_reset_pending;
+  logic                        core_reg_reset_pending;
+  // the register-domain copy of the core reset serves only its qualifier
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                        core_reg_reset_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // divider clearing chain
   assign both_resets_n = rst_n | reg_rst_n;
@@ -113,12 +119,23 @@ module clock_reset (
     .reset_pending (reg_reset_pending)
   );
 
+  // rst_n once more on clk_reg, for the register port's qualifier
+  reset_sync u_core_reg_reset_sync (
+    .clk           (clk_reg),
+    .async_reset_n (rst_n),
+    .reset         (core_reg_reset_unused),
+    .reset_pending (core_reg_reset_pending)
+  );
+
   // Port qualifiers: low from the fall of a reset port until the reset that
   // it starts has ended in the logic behind the port. The ready and valid
   // outputs are ANDed with them, so that no port takes a transfer between the
   // fall of its reset port and the synchronized reset, also after a pulse
-  // shorter than a clock cycle.
+  // shorter than a clock cycle. core_reg_port_open covers only the start of
+  // a core reset on clk_reg, and the register block holds its ports closed
+  // after it until it has seen core_port_open on a clk_reg edge.
   assign core_port_open = ~core_reset_pending & ~|core_reset_delay;
+  assign core_reg_port_open = ~core_reg_reset_pending;
   assign reg_port_open = ~reg_reset_pending;
 
   // raw resets in test mode

@@ -4,6 +4,7 @@ module reg_block (
   input  logic        core_reset_reg,
   input  logic        reg_port_open,
   input  logic        core_port_open,
+  input  logic        core_reg_port_open,
   input  logic        axi_inhibit,
 
   input  logic        s_axi_awvalid,
@@ -224,14 +225,15 @@ module reg_block (
   // The ready and valid outputs are low from the fall of a reset port until
   // its reset has ended here: the ready outputs for either reset, since the
   // core's reset also closes the register port, and the valid outputs and the
-  // interrupt for the register domain's reset. The core's qualifier changes
-  // on clk edges, so it is also taken on clk_reg and the ready outputs open
-  // only on a clk_reg edge.
+  // interrupt for the register domain's reset. The core's own qualifier
+  // changes on clk edges, so the ready outputs take it through a clk_reg flop
+  // and open only on a clk_reg edge. core_reg_port_open closes them at the
+  // fall of rst_n, before that flop has seen the reset.
   always_ff @(posedge clk_reg) begin
     core_open_seen <= core_port_open;
   end
 
-  assign ready_open = reg_port_open & core_port_open & core_open_seen;
+  assign ready_open = reg_port_open & core_reg_port_open & core_open_seen;
   assign s_axi_arready = arready_q & ready_open;
   assign s_axi_awready = awready_q & ready_open;
   assign s_axi_wready = wready_q & ready_open;

@@ -59,6 +59,7 @@ module slice_encoder #(
   logic core_reset_reg;
   logic reg_reset;
   logic core_port_open;
+  logic core_reg_port_open;
   logic reg_port_open;
   logic test_mode;
   logic datapath_enable;
@@ -222,6 +223,7 @@ module slice_encoder #(
     .reg_reset      (reg_reset),
     .reg_phase      (reg_phase),
     .core_port_open (core_port_open),
+    .core_reg_port_open (core_reg_port_open),
     .reg_port_open  (reg_port_open)
   );
 
@@ -463,6 +465,7 @@ module slice_encoder #(
     .core_reset_reg     (core_reset_reg),
     .reg_port_open      (reg_port_open),
     .core_port_open     (core_port_open),
+    .core_reg_port_open (core_reg_port_open),
     .axi_inhibit        (axi_inhibit),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),

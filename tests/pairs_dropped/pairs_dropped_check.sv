@@ -4,6 +4,7 @@ module pairs_dropped_check (
   input  logic        core_reset_reg,
   input  logic        reg_port_open,
   input  logic        core_port_open,
+  input  logic        core_reg_port_open,
   input  logic        axi_inhibit,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
