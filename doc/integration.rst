@@ -184,7 +184,7 @@ Input minimum delays are 0. In capture the register domain runs on ``clk``, and 
 Resets
 ------
 
-``rst_n``, ``reg_rst_n`` and ``tap_trst_n`` are asynchronous and synchronized inside, and each can be asserted alone for any length. At power-up, ``rst_n`` and ``reg_rst_n`` must be low together while ``clk`` runs. When both have risen the clock divider is cleared, so the register clock starts in a known phase. The ready outputs of a port are low while the logic behind it is in reset, and the chip must wait for them rather than count cycles.
+``rst_n`` and ``reg_rst_n`` are asynchronous and synchronized inside. ``tap_trst_n`` is asynchronous and clears the TAP at once. Each reset can be asserted alone for any length. At power-up, ``rst_n`` and ``reg_rst_n`` must be low together while ``clk`` runs. When both have risen the clock divider is cleared, so the register clock starts in a known phase. The ready outputs of a port fall with its reset port, also for a pulse shorter than a ``clk`` cycle, and stay low until the logic behind it has left reset. The chip must wait for them rather than count cycles.
 
 Power
 -----
@@ -330,7 +330,7 @@ The block has twelve scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 861 to 8
 4. Capture with ``scan_en`` low, with one or two ``clk`` pulses at up to 1.11 GHz (capture mode; 1.0 GHz up to release 1.4).
 5. To leave test mode, stop ``clk`` low, clear ``SCAN_CFG`` bit 0, then assert ``rst_n`` and ``reg_rst_n`` together before ``clk`` runs again.
 
-The clock mux that test mode switches is not glitch free: a change of ``SCAN_CFG`` bit 0, or ``tap_trst_n``, while ``clk`` runs can give the register clock a short extra edge at an untimed moment. Test mode is therefore set in step 1 and cleared in step 5 only with ``clk`` stopped low.
+The clock mux that test mode switches is not glitch free: a change of ``SCAN_CFG`` bit 0 while ``clk`` runs, by an Update-DR or by a TAP reset (``tap_trst_n``, or Test-Logic-Reset reached through ``tap_tms``), can give the register clock a short extra edge at an untimed moment. Test mode is therefore set in step 1 and cleared in step 5 only with ``clk`` stopped low.
 
 Every scan flop shifts out its inverted state (the flops have only a QN output), so the data inverts at each flop of a chain, and a chain of an odd number of flops returns its input inverted. A lockup latch stands wherever a chain passes between the ``clk`` tree and the register clock tree, and adds neither a shift cycle nor an inversion. The flow stitches the chains by location after global placement and orders them again once the clock tree is built, so that neighbouring flops share a leaf of the tree where they can.
 
@@ -359,9 +359,9 @@ Memory BIST
 The BIST runs March C- on all 11 macros in parallel at the core clock. To run it:
 
 1. Stop the encoder: clear ``CONTROL.enable`` and wait for ``STATUS.stopped``.
-2. Load IR with BIST_RUN and shift 1 through Update-DR.
+2. Load IR with BIST_RUN and shift 1 through Update-DR. The run starts from the Update-DR itself, so ``tck`` may stop in Run-Test/Idle after it.
 3. Wait at least 5,400 ``clk`` cycles, then load IR with BIST_STATUS and shift out its 13 bits. The run takes 5,120 cycles and a few more to start and drain. In the BIST simulation of the routed netlist, done was read 5,308 ``clk`` cycles after the request.
 4. Bit 0 is done and bit 1 pass. Bits 12:2 hold the failing macros, bit 2 + n for macro n: 0 to 7 for the line store, 8 and 9 for the rate buffer, 10 for the rate table.
 5. Load the rate table again before the next slice, because the test leaves its patterns in it.
 
-A TAP reset during a run stops it and leaves done at 0.
+A TAP reset (``tap_trst_n``, or Test-Logic-Reset reached through ``tap_tms``) or ``rst_n`` withdraws a waiting run or stops a running one and leaves done at 0.

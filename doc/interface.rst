@@ -33,7 +33,7 @@ Clocks and resets
    ``rst_n``       in         1      none        asynchronous, synchronized inside
    ``reg_rst_n``   in         1      none        asynchronous, synchronized inside
    ``tap_tck``     in         1      (clock)     TAP clock ``tck``
-   ``tap_trst_n``  in         1      none        asynchronous, synchronized inside
+   ``tap_trst_n``  in         1      none        asynchronous, clears the TAP at once
    ==============  =========  =====  ==========  ===============================================
 
 All resets are active low. What each one resets is listed in the slice encoder specification, section Clocks and resets. The ports during and after each reset are described under `Resets`_ below.
@@ -125,7 +125,7 @@ Register interface
 
 The register interface is an AXI4-Lite slave with a 12-bit byte address and 32-bit data. ``clk_reg`` is ``clk`` divided by two inside the block, and every AXI4-Lite port is sampled and driven on its rising edge. Each rising edge of ``clk_reg`` is a rising edge of ``clk``, and its high phase is the first half of that ``clk`` cycle. ``reg_phase`` is high in each ``clk`` cycle that ends with a rising edge of ``clk_reg``, so a master on ``clk`` sees a transfer only at the end of a cycle in which ``reg_phase``, the valid and the ready are all high. Its inputs must be stable over both ``clk`` cycles of a ``clk_reg`` cycle. In test mode ``clk_reg`` is ``clk`` itself and ``reg_phase`` carries no meaning.
 
-The slave handles one transaction at a time. A write takes place once both its address and its data have been received, and its response follows. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``). While ``SCAN_CFG`` bit 2 of the TAP is set, the ready outputs stay low.
+The slave handles one transaction at a time. A write takes place once both its address and its data have been received, and its response follows. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``). While ``SCAN_CFG`` bit 2 of the TAP is set, the ready outputs stay low. The bit enters ``clk_reg`` through a synchronizer and acts within four ``clk_reg`` cycles of the Update-DR that changes it.
 
 ``reg_irq`` is a register on ``clk_reg`` that holds the OR of ``IRQ_STATUS & IRQ_ENABLE``, so it follows a change of either register one ``clk_reg`` cycle later.
 
@@ -142,7 +142,7 @@ Scan
    ``scan_out``  out        12     clk    4 ns
    ============  =========  =====  =====  ==============
 
-Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` high selects shift, and test mode must be set through the TAP before a scan test. Test mode switches ``clk_reg`` between the divided clock and ``clk`` in a mux that is not glitch free, so ``SCAN_CFG`` bit 0 may change, and ``tap_trst_n`` may be asserted during a test, only while ``clk`` is stopped low, and ``rst_n`` and ``reg_rst_n`` must be asserted together after test mode is left.
+Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` high selects shift, and test mode must be set through the TAP before a scan test. Test mode switches ``clk_reg`` between the divided clock and ``clk`` in a mux that is not glitch free, so ``SCAN_CFG`` bit 0 may change, by an Update-DR or by a TAP reset (``tap_trst_n``, or Test-Logic-Reset reached through ``tap_tms``), only while ``clk`` is stopped low during a test, and ``rst_n`` and ``reg_rst_n`` must be asserted together after test mode is left.
 
 TAP
 ---
@@ -186,11 +186,13 @@ Register map
                     i = 0 to 63
    ===============  ======================  ======  ===============  =========================================================
 
-Bits that are not listed read as 0, and writes to them are ignored. ``wstrb`` acts on each byte of the RW registers. Writes to RO registers are ignored and get OKAY. Any write to a WC register gets OKAY and clears it, whatever ``wdata`` and ``wstrb`` hold. A read of any other address returns 0 with SLVERR, and a write to it is ignored with SLVERR.
+Address bits 1:0 are ignored. Bits that are not listed read as 0, and writes to them are ignored. ``wstrb`` acts on each byte of the RW registers. Writes to RO registers are ignored and get OKAY. Any write to a WC register gets OKAY and clears it, whatever ``wdata`` and ``wstrb`` hold. A read of any other word address returns 0 with SLVERR, and a write to it is ignored with SLVERR.
 
-In ``IRQ_STATUS``, ``slice_done`` is set when the word with ``enc_last`` is transferred, ``start_error`` when a pair with the slice-start mark arrives inside a slice, ``table_error`` when a rate-table write is refused, and ``pairs_dropped`` when ``DROPPED_PAIRS`` counts a dropped pair. Writing 1 to a bit with ``wstrb[0]`` set clears it. A bit that is set and cleared on the same ``clk_reg`` edge stays set. ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared by the register reset and keep their values through ``rst_n``. In releases 1.0 to 1.3 bit 3 of both registers reads 0 and a write to it is ignored.
+In ``STATUS``, ``slice_open`` is 1 from the cycle after a slice's first pair is accepted to the cycle after its last pair is accepted. A read returns ``stopped`` and ``slice_open`` as they stand just before the rising edge of ``clk_reg`` at which ``rvalid`` rises, and ``bist_active`` as it stood one ``clk_reg`` cycle earlier.
 
-The counters are 32 bits wide, wrap at 2\ :sup:`32` and are cleared by the register reset. ``STATUS`` shows the state of the encoder and has no reset value of its own.
+In ``IRQ_STATUS``, ``slice_done`` is set when the word with ``enc_last`` is transferred, ``start_error`` when a pair with the slice-start mark arrives inside a slice, ``table_error`` when a rate-table write is refused, and ``pairs_dropped`` when ``DROPPED_PAIRS`` counts a dropped pair. ``slice_done`` is set on the second rising edge of ``clk_reg`` after the ``clk`` edge at which the word with ``enc_last`` is transferred. ``start_error`` is set on the edge at which a pair dropped on the same ``clk`` edge would be counted (section `Setting pairs_dropped`_). ``table_error`` is set on the edge at which the refused write's ``bvalid`` rises. Writing 1 to a bit with ``wstrb[0]`` set clears it. A bit that is set and cleared on the same ``clk_reg`` edge stays set. ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared by the register reset and keep their values through ``rst_n``. In releases 1.0 to 1.3 bit 3 of both registers reads 0 and a write to it is ignored.
+
+The counters are 32 bits wide, wrap at 2\ :sup:`32` and are cleared by the register reset. ``RAW_BLOCKS`` and ``FLAT_BLOCKS`` count a block after its last pair is accepted and before the word that holds its first bit is transferred, as ``PEAK_FULLNESS`` records it. ``STATUS`` shows the state of the encoder and has no reset value of its own.
 
 ``PEAK_FULLNESS`` is kept in the rate control, and its reset value is that of ``rst_n``, not of the register reset. It holds the highest fullness F_m (specification, section Rate control) recorded since it was last cleared, by ``rst_n`` or by a write. The rate control records F_m of every block in cycle 3 of its loop, so after a clear the register reads 0 until the first block is recorded. It keeps its value through ``reg_rst_n``, BIST runs and the time that the encoder is stopped. A write clears it while the encoder codes a slice, while it is stopped with the data path clock gated off, during a BIST run and from the first access that either reset allows. In release 1.0 the register is RO and a write to it is ignored with OKAY.
 
@@ -270,7 +272,7 @@ A BIST run starts only while the encoder is stopped and ``SCAN_CFG`` bit 1 is 0,
 Resets
 ^^^^^^
 
-Each reset can be asserted at any time and for any length. No port accepts a transfer while the logic behind it is in reset, and each port shows by its own ready output when it accepts again. The number of cycles from the rise of a reset port to the first ready is set by the synchronizers and must not be counted on.
+Each reset can be asserted at any time and for any length. No port accepts a transfer while the logic behind it is in reset, and each port shows by its own ready output when it accepts again. The outputs that the table below gives as low during a reset fall with the reset port itself, without a clock edge and within one ``clk`` period, and stay low until the reset has ended inside. This holds for a pulse shorter than a ``clk`` cycle as well, so a transfer that a port takes after its reset port has risen is never lost to that reset. The number of cycles from the rise of a reset port to the first ready is set by the synchronizers and must not be counted on.
 
 .. list-table:: Ports during and after each reset
    :header-rows: 1
@@ -280,7 +282,7 @@ Each reset can be asserted at any time and for any length. No port accepts a tra
      - during the reset
      - first access after it
    * - ``rst_n`` alone
-     - ``pix_ready`` and ``enc_valid`` are low, and a slice in progress is lost without ``enc_last``. The AXI4-Lite ready outputs are low. Registers and ``reg_irq`` keep their values, and ``clk_reg`` and ``reg_phase`` keep running.
+     - ``pix_ready``, ``enc_valid`` and the AXI4-Lite ready outputs are low, and a slice in progress is lost without ``enc_last``. Registers and ``reg_irq`` keep their values, accepted AXI4-Lite accesses still get their responses, and ``clk_reg`` and ``reg_phase`` keep running.
      - ``pix_ready`` rises in the first cycle after the core's reset is released, if ``CONTROL.enable`` is 1. The encoder then drops pairs until a slice start. AXI4-Lite ready outputs rise once ``STATUS.table_port_ready`` is 1.
    * - ``reg_rst_n`` alone
      - The AXI4-Lite ready and valid outputs and ``reg_irq`` are low, and a transaction in progress gets no response. The core finishes its slices from its own copy of the configuration.
@@ -288,8 +290,8 @@ Each reset can be asserted at any time and for any length. No port accepts a tra
    * - ``rst_n`` and ``reg_rst_n``
      - As for both resets alone. ``clk_reg`` and ``reg_phase`` keep running. When the first of the two resets ends, ``clk_reg`` restarts in a known phase, and ``reg_phase`` follows it.
      - AXI4-Lite accesses are accepted from the first ``clk_reg`` cycle after the register domain's reset is released and ``STATUS.table_port_ready`` is 1. ``pix_ready`` stays low until the host sets ``CONTROL.enable``.
-   * - ``tap_trst_n``
-     - The TAP is in Test-Logic-Reset with IDCODE selected, and ``SCAN_CFG`` and the BIST request are cleared. A running BIST stops and reports not done. The functional ports are not affected.
+   * - ``tap_trst_n``, or Test-Logic-Reset reached through ``tap_tms``
+     - The TAP is in Test-Logic-Reset with IDCODE selected, and ``SCAN_CFG`` and the BIST request are cleared. A waiting BIST run is withdrawn and a running one stops, and both report not done. The functional ports are not affected.
      - The TAP follows ``tap_tms`` from the first rising edge of ``tck`` after the release. After a stopped BIST run ``pix_ready`` returns and the rate table must be loaded again.
 
 A rate-table access that the core has already served when its reset arrives completes normally with OKAY. One that it has not served completes with SLVERR and never reaches the table, because the rate control takes no new access from the moment the core reset is first seen, four ``clk`` cycles before the core itself resets. ``reg_phase`` is high in exactly the ``clk`` cycles that end with a rising edge of ``clk_reg`` throughout every reset.

@@ -151,7 +151,7 @@ The transform works on each component alone and is exactly reversible. Its step 
    s = b + (d >>> 1)        (s is floor((a + b) / 2))
    inverse: b = s - (d >>> 1), a = d + b
 
-The 8-point modified Hadamard transform of x0 to x7 takes three equal stages. Each stage maps its inputs v0 to v7 to w0 to w7 with ``(w_i, w_{4+i}) = B(v_{2i}, v_{2i+1})`` for i = 0 to 3, where B returns (s, d). Both block rows are transformed, giving ``R0_0..R0_7`` and ``R1_0..R1_7``. The column step is ``(C_k, C_{8+k}) = B(R0_k, R1_k)`` for k = 0 to 7, which gives the 16 coefficients C_0 to C_15 of the component. C_0 is the mean of the block, rounded down.
+The 8-point modified Hadamard transform of x0 to x7 takes three equal stages. Each stage maps its inputs v0 to v7 to w0 to w7 with ``(w_i, w_{4+i}) = B(v_{2i}, v_{2i+1})`` for i = 0 to 3, where B returns (s, d). Both block rows are transformed, giving ``R0_0..R0_7`` and ``R1_0..R1_7``. The column step is ``(C_k, C_{8+k}) = B(R0_k, R1_k)`` for k = 0 to 7, which gives the 16 coefficients C_0 to C_15 of the component. C_0 is close to the block mean, and each lifting step rounds down.
 
 An s output lies within the range of its inputs, and each difference doubles the range, so after the four stages every coefficient of any component fits in 15-bit two's complement (magnitude at most 16 x 1,023 = 16,368). Y enters as a non-negative 11-bit value.
 
@@ -286,7 +286,7 @@ Clocks and resets
 
 ``clk`` runs the core. ``clk_reg`` is ``clk`` divided by two: a clock gate passes the ``clk`` pulse of every other cycle, enabled by the next state of a divider flop, and the clock mux ``clock_mux`` after it selects the divided clock in functional use and ``clk`` itself in test mode (section Release 1.5, The divided clock; up to release 1.4 the divider flop itself gave the divided clock). ``reg_phase`` is high in every ``clk`` cycle that ends with a rising edge of ``clk_reg``. ``tck`` (port ``tap_tck``) clocks only the TAP and is asynchronous to both.
 
-Every reset of the core and register domains is asserted and released synchronously in the domain that it resets. Each ``reset_sync`` has two flops with an asynchronous clear, which release it, followed by two plain flops, so the reset enters ordinary logic on a clock edge of its domain. In test mode each synchronized reset is replaced by its raw port. The TAP is the exception: ``tap_trst_n`` clears it asynchronously, as IEEE 1149.1 requires.
+Every reset of the core and register domains is asserted and released synchronously in the domain that it resets. Each ``reset_sync`` has two flops with an asynchronous clear, which release it, followed by two plain flops, so the reset enters ordinary logic on a clock edge of its domain. The ports cannot wait for that: from the fall of the reset port, which clears the release flops at once, until the reset has ended in the logic behind them, the ready and valid outputs of the ports that the reset closes are held low (interface document, section Resets). In test mode each synchronized reset is replaced by its raw port. The TAP is the exception: ``tap_trst_n`` clears it asynchronously, as IEEE 1149.1 requires.
 
 .. table:: Resets
 
@@ -297,8 +297,8 @@ Every reset of the core and register domains is asserted and released synchronou
                     output, BIST controller, pending configuration
    ``reg_rst_n``    register block and AXI4-Lite handshakes                                     the core finishes every slice from its own
                                                                                                 copies of the configuration
-   ``tap_trst_n``   TAP controller, test mode, BIST request                                     functional operation goes on; a running
-                                                                                                BIST stops and reports not done
+   ``tap_trst_n``   TAP controller, ``SCAN_CFG`` with test mode, BIST request, and the          functional operation goes on; a waiting
+                    same for Test-Logic-Reset reached through ``tap_tms``                       or running BIST stops and reports not done
    ===============  ==========================================================================  ==========================================
 
 The core reset is also taken into the ``clk_reg`` domain, where it holds the AXI4-Lite ready outputs low. The core itself resets four ``clk`` cycles after its reset is first seen in the ``clk`` domain, so the ready outputs are already low when the rate-table slot stops. After the core reset ends, the ready outputs stay low until the rate-table slot runs again.
@@ -313,12 +313,12 @@ Test
 Scan
 ^^^^
 
-Every flop on ``clk`` and ``clk_reg`` is a scan flop, except the TAP, the reset synchronizers, the divider with its clearing chain and the BIST-to-TAP synchronizers, which run on other clocks or make the clocks and resets that scan needs. Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``, their lengths within 8 flops of each other, with a lockup latch where a chain passes from the ``clk`` tree to the ``clk_reg`` tree or back. Chains are stitched by placement and their order is written out for the test hand-off. ``scan_en`` selects shift. Test mode comes from the TAP's ``SCAN_CFG`` register and must be set before scan.
+Every flop on ``clk`` and ``clk_reg`` is a scan flop, except the TAP with the flops that take its outputs into ``clk``, the other synchronizers, the reset synchronizers and the divider with its clearing chain, which run on other clocks, cross between clocks or make the clocks and resets that scan needs. Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``, their lengths within 8 flops of each other, with a lockup latch where a chain passes from the ``clk`` tree to the ``clk_reg`` tree or back. Chains are stitched by placement and their order is written out for the test hand-off. ``scan_en`` selects shift. Test mode comes from the TAP's ``SCAN_CFG`` register and must be set before scan.
 
 TAP
 ^^^
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which ``tap_trst_n`` and the Test-Logic-Reset state set to IDCODE. ``tap_tdo`` changes on the falling edge of ``tck``.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which ``tap_trst_n`` and the Test-Logic-Reset state set to IDCODE. Both also clear ``SCAN_CFG`` and the BIST request. ``tap_tdo`` changes on the falling edge of ``tck``.
 
 .. table:: TAP instructions
 
@@ -326,7 +326,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which ``tap_trst_
    instruction      code    DR length   function
    ===============  ======  ==========  =====================================================================
    IDCODE           0001    32          device identification; bit 0 is 1, other fields set at integration
-   SCAN_CFG         0010    3           bit 0 test mode, bit 1 BIST inhibit, bit 2 AXI4-Lite inhibit
+   SCAN_CFG         0010    3           bit 0 test mode, bit 1 BIST inhibit, bit 2 AXI4-Lite inhibit.
+                                        Capture-DR loads its current value
    BIST_RUN         0011    1           Update-DR with 1 starts a BIST run, and during a run restarts it
    BIST_STATUS      0100    13          bit 0 done, bit 1 pass, bits 12:2 fail map by macro number
    BYPASS           1111    1           bypass; every other code also selects it
@@ -343,7 +344,7 @@ The BIST runs March C- on all 11 macros in parallel, once with a solid backgroun
 
 Each read or write takes one cycle, so each background takes 10 x 256 = 2,560 cycles and the whole run 5,120 cycles plus a few cycles of start and drain, against the limit of 20,000. The 64-word rate table has its own 6-bit address counter, which counts up or down with the element, and is accessed only in the first 64 counts of each element. A macro fails when any of its reads differs from the expected word. The fail map gives macro numbers 0 to 7 for the line store (bank 0 bits 63:0 to 255:192, then bank 1), 8 and 9 for the rate buffer and 10 for the rate table.
 
-A run starts only while the encoder is stopped and ``SCAN_CFG`` bit 1 is 0. It waits for that otherwise. ``BIST_STATUS`` bit 0 (done) is 0 from the Update-DR that requests a run until that run ends, and a TAP reset stops a waiting or running run with done at 0. While it runs, ``pix_ready`` is low. It leaves background data in the rate table, which must be loaded again. While a run is active the rate table belongs to the BIST, so a register access to ``RATE_TABLE`` gets SLVERR and changes nothing, although the encoder counts as stopped.
+A run starts only while the encoder is stopped and ``SCAN_CFG`` bit 1 is 0. It waits for that otherwise. The request reaches the controller at the Update-DR itself, so ``tck`` may stop in Run-Test/Idle after it. ``SCAN_CFG`` bit 1 enters ``clk`` through three flops and acts within four ``clk`` cycles of its Update-DR. ``BIST_STATUS`` bit 0 (done) is 0 from the Update-DR that requests a run until that run ends. A TAP reset (``tap_trst_n``, or Test-Logic-Reset reached through ``tap_tms``) stops a waiting or running run with done at 0, and so does ``rst_n``. No run follows either until the host requests one. While a run is active, ``pix_ready`` is low. It leaves the checkerboard in the rate table (0x5555555 at even entries, 0xAAAAAAA at odd ones), and the table must be loaded again. While a run is active the rate table belongs to the BIST, so a register access to ``RATE_TABLE`` gets SLVERR and changes nothing, although the encoder counts as stopped.
 
 Release 1.1
 -----------
