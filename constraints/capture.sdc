@@ -9,7 +9,8 @@ set_clock_uncertainty -hold 8 [get_clocks {clk tck}]
 # test mode on: the clock mux passes clk itself, so the register domain captures at speed on clk, and
 # the resets come straight from their ports
 set_case_analysis 1 [get_pins {u_tap_controller.u_test_mode_buf/Y}]
-# scan_en low selects the functional flop inputs for the capture pulses
+# scan_en is low through the capture pulses and switches only at the shift clock, where shift mode
+# times it
 set_case_analysis 0 [get_ports scan_en]
 
 # variation
@@ -25,7 +26,9 @@ set_load 10 [all_outputs]
 
 # resets
 # rst_n and reg_rst_n are asynchronous to the tester's capture pulses, so each is bounded to one clk period
-# and has no hold check
+# and has no hold check. In test mode they reach every register's reset through the reset muxes, and the
+# port qualifiers and the ready and valid outputs through the clear arcs of the release stages, which the
+# timer follows only with sta_preset_clear_arcs_enabled set.
 set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # tap_trst_n clears the TAP asynchronously, so it is bounded like the other TAP inputs and has no hold check
@@ -33,16 +36,15 @@ set_max_delay 8000 -ignore_clock_latency -from [get_ports tap_trst_n]
 set_false_path -hold -from [get_ports tap_trst_n]
 
 # tck and core crossings
-# the BIST run request enters clk through a two-flop synchronizer, so the path to its first stage is
-# bounded to one clk period and has no hold check
-set request_sync [get_pins {u_tap_controller.u_request_synchronizer.first_stage*/D}]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks tck] -to $request_sync
-set_false_path -hold -from [get_clocks tck] -to $request_sync
-# SCAN_CFG bits 1 and 2 are set before a test and then held, so their paths into the BIST controller and
-# the register block are bounded to one clk period without a hold check
-set scan_config [get_cells {u_tap_controller.scan_cfg[1]* u_tap_controller.scan_cfg[2]*}]
-set_max_delay 900 -ignore_clock_latency -from $scan_config -to [get_clocks clk*]
-set_false_path -hold -from $scan_config -to [get_clocks clk*]
+# The BIST request, its repeat toggle and SCAN_CFG bits 1 and 2 enter clk through two-flop synchronizers
+# (bit 2 in the register block, which runs on clk in test mode), so the path to each first stage is
+# bounded to one clk period and has no hold check. The common bound also keeps a withdrawn request at
+# most a cycle behind the inhibit and the toggle, which pass one flop more.
+set tap_synchronizers [get_pins {u_tap_controller.u_request_synchronizer.first_stage*/D
+  u_tap_controller.u_again_synchronizer.first_stage*/D u_tap_controller.u_inhibit_synchronizer.first_stage*/D
+  u_reg_block.u_inhibit_synchronizer.first_stage*/D}]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks tck] -to $tap_synchronizers
+set_false_path -hold -from [get_clocks tck] -to $tap_synchronizers
 # BIST done returns to tck through a two-flop synchronizer, bounded to one clk period without a hold check
 set done_sync [get_pins {u_tap_controller.u_done_synchronizer.first_stage*/D}]
 set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to $done_sync

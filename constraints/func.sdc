@@ -29,8 +29,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # resets
-# rst_n and reg_rst_n are asynchronous and reach only reset synchronizers here, so each is bounded to one
-# clk period and has no hold check
+# rst_n and reg_rst_n are asynchronous, so each is bounded to one clk period and has no hold check. They
+# clear the release stages of the reset synchronizers, and through the clear arcs of those stages also
+# reach the port qualifiers, the ready and valid outputs and the handshakes of the units. The timer
+# follows clear arcs only with sta_preset_clear_arcs_enabled set.
 set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # tap_trst_n clears the TAP asynchronously, so it is bounded like the other TAP inputs and has no hold check
@@ -38,16 +40,18 @@ set_max_delay 8000 -ignore_clock_latency -from [get_ports tap_trst_n]
 set_false_path -hold -from [get_ports tap_trst_n]
 
 # tck and core crossings
-# the BIST run request enters clk through a two-flop synchronizer, so the path to its first stage is
-# bounded to one clk period and has no hold check
-set request_sync [get_pins {u_tap_controller.u_request_synchronizer.first_stage*/D}]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks tck] -to $request_sync
-set_false_path -hold -from [get_clocks tck] -to $request_sync
-# SCAN_CFG bits 1 and 2 are set before a test and then held, so their paths into the BIST controller and
-# the register block are bounded to one clk period without a hold check
-set scan_config [get_cells {u_tap_controller.scan_cfg[1]* u_tap_controller.scan_cfg[2]*}]
-set_max_delay 900 -ignore_clock_latency -from $scan_config -to [get_clocks clk*]
-set_false_path -hold -from $scan_config -to [get_clocks clk*]
+# The BIST request, its repeat toggle and SCAN_CFG bit 1 enter clk through two-flop synchronizers, so the
+# path to each first stage is bounded to one clk period and has no hold check. The common bound also
+# keeps a withdrawn request at most a cycle behind the inhibit and the toggle, which pass one flop more.
+set tap_synchronizers [get_pins {u_tap_controller.u_request_synchronizer.first_stage*/D
+  u_tap_controller.u_again_synchronizer.first_stage*/D u_tap_controller.u_inhibit_synchronizer.first_stage*/D}]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks tck] -to $tap_synchronizers
+set_false_path -hold -from [get_clocks tck] -to $tap_synchronizers
+# SCAN_CFG bit 2 enters clk_reg through a two-flop synchronizer in the register block, so the path to its
+# first stage is bounded to one clk_reg period and has no hold check
+set axi_inhibit_sync [get_pins {u_reg_block.u_inhibit_synchronizer.first_stage*/D}]
+set_max_delay 1800 -ignore_clock_latency -from [get_clocks tck] -to $axi_inhibit_sync
+set_false_path -hold -from [get_clocks tck] -to $axi_inhibit_sync
 # BIST done returns to tck through a two-flop synchronizer, bounded to one clk period without a hold check
 set done_sync [get_pins {u_tap_controller.u_done_synchronizer.first_stage*/D}]
 set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to $done_sync

@@ -317,6 +317,14 @@ foreach order $orders {
   incr chain_index
 }
 
+# scan_en through a port buffer as well. buffer_ports leaves it out, since the
+# functional constraints hold it at 0, and shift mode times the tree that the
+# repair then builds below this buffer
+set enable_box [[lindex [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getBPins] 0] getBBox]
+insert_buffer -buffer_cell $::env(SCAN_PORT_BUFFER) -net $::env(SCAN_ENABLE_PORT) \
+  -location [list [expr { double([$enable_box xMin] + [$enable_box xMax]) / 2 / $dbu }] 0] \
+  -buffer_name scan_en_buffer -net_name scan_en_buffered
+
 # ties that drove only the scan outputs
 foreach tie $ties {
   set used 0

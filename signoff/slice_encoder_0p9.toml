@@ -84,7 +84,7 @@ reason = "in test mode each synchronized reset is replaced by its raw port, whic
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "bist"]
-reason = "each reset is cleared at once and released through a two-flop reset synchronizer in the domain that it resets"
+reason = "each reset port clears only the two release stages of its reset synchronizer at once (the divider's takes both ports), and they release on two edges of the clock of the domain that it resets. The reset reaches the logic through two plain flops after them, and the core reset four clk cycles later still. The last release stage also drives the port qualifiers, which take the ready and valid outputs low from the fall of the port"
 
 [[crossing]]
 scheme = "other"
@@ -98,6 +98,23 @@ reason = "the BIST run request is a level that enters clk through a two-flop syn
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_tap_controller.run_again"]
+stages = 3
+reason = "run_again toggles at each later BIST request and enters clk through a two-flop synchronizer and the flop bist_again"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap_controller.scan_cfg[1]"]
+stages = 3
+reason = "SCAN_CFG bit 1 (BIST inhibit) is a level that enters clk through a two-flop synchronizer and the flop bist_inhibit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap_controller.scan_cfg[2]"]
+reason = "SCAN_CFG bit 2 (AXI4-Lite inhibit) is a level that enters clk_reg through a two-flop synchronizer in the register block"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_mbist.bist_done"]
 reason = "BIST done is a level that enters tck through a two-flop synchronizer"
 
@@ -108,8 +125,8 @@ reason = "BIST_STATUS takes the pass flag and fail map only while the synchroniz
 
 [[crossing]]
 scheme = "static"
-from = ["u_tap_controller.scan_cfg"]
-reason = "SCAN_CFG is shifted in through the TAP before a test and held while the test runs"
+from = ["u_tap_controller.u_test_mode_buf/Y"]
+reason = "test mode is SCAN_CFG bit 0 through this buffer. It is written through the TAP only while clk is stopped, and every mode holds the buffer's output by case analysis, so the bit starts no timed path"
 
 # scan
 [[inserted]]
