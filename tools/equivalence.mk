@@ -9,6 +9,12 @@ EQ_CONSTANTS ?= scan_en=0
 EQ_REMOVED_PORTS ?= scan_out
 EQ_THREADS ?= 4
 
+# synthesis writes its stages, which guide eqcheck's search for the register
+# relation (hints: nothing in them is believed). Without them the search finds
+# no relation on a netlist with scan, whose ready and valid outputs depend on
+# the reset synchronizers' release stages.
+EQ_HINTS ?= $(SYNTH_DIR)/stages
+
 # the whole run is stopped at EQ_WALL_S and fails as a time-out; a healthy run
 # of the routed netlist takes under two minutes, even beside another check
 EQ_WALL_S ?= 1800
@@ -28,8 +34,10 @@ EQ_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib
 .PHONY: equivalence
 equivalence:
 	@test -f $(EQ_NETLIST) || { echo "eqcheck: no netlist $(EQ_NETLIST)"; exit 1; }
+	@test -f $(EQ_HINTS)/hints.lec || { echo "eqcheck: no synthesis stages in $(EQ_HINTS)"; exit 1; }
 	rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
+	cp -r $(EQ_HINTS) $(EQ_DIR)/in/st
 	$(EQ_REF_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) \
 	  $(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) --findings $(EQ_DIR)/in/findings.txt \
 	  -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 || { tail -5 $(EQ_DIR)/ref.log; exit 1; }

@@ -51,7 +51,9 @@ if { $sdc_dir ne "" } {
   read_sdc $sdc_copy
 }
 
-synthesize -effort [env_list SYNTH_EFFORT]
+# the stages guide the equivalence checker's search for the register relation
+file delete -force $report_dir/stages
+synthesize -effort [env_list SYNTH_EFFORT] -stages $report_dir/stages
 
 report_results > $report_dir/results.txt
 report_cell_usage > $report_dir/cell_usage.txt
