@@ -249,7 +249,10 @@ needs = ["build/slice_encoder/route/final.v"]
 name = "enc_valid_reset"
 patch = "tests/faults/enc_valid_reset.patch"
 command = "make --no-print-directory reset-xcheck XCHECK_NETLISTS=build/slice_encoder/route/final.v"
-says = "enc_valid x in"
+# enc_valid is the held word flag qualified by the port, whose x keeps the
+# link's port register from loading in a four-state run, so the x shows as
+# table writes after reset that get no response or an unknown one
+says = "response xx"
 needs = ["build/slice_encoder/route/final.v"]
 
 [[fault]]
