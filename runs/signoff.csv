@@ -14,19 +14,19 @@ slice_encoder,synth_cells,46926
 slice_encoder,timed_endpoints,86821
 slice_encoder,wire_length_um,345460
 slice_encoder_0p9,bench_cycles_per_block,8
-slice_encoder_0p9,cell_area_um2,7923.37
+slice_encoder_0p9,cell_area_um2,7856.88
 slice_encoder_0p9,core_area_um2,25872.6
 slice_encoder_0p9,die_area_um2,27286.8
-slice_encoder_0p9,excepted_endpoints,3420
-slice_encoder_0p9,exceptions,58
-slice_encoder_0p9,hold_slack_ns,0.009092
-slice_encoder_0p9,max_delays_ns,8.9
+slice_encoder_0p9,excepted_endpoints,3188
+slice_encoder_0p9,exceptions,53
+slice_encoder_0p9,hold_slack_ns,0.00881
+slice_encoder_0p9,max_delays_ns,10.7
 slice_encoder_0p9,period_ns,0.9
-slice_encoder_0p9,power_mw,53.9896
-slice_encoder_0p9,setup_slack_ns,0.054467
-slice_encoder_0p9,synth_cells,48449
-slice_encoder_0p9,timed_endpoints,86841
-slice_encoder_0p9,wire_length_um,355851
+slice_encoder_0p9,power_mw,54.1099
+slice_encoder_0p9,setup_slack_ns,0.050684
+slice_encoder_0p9,synth_cells,47788
+slice_encoder_0p9,timed_endpoints,97285
+slice_encoder_0p9,wire_length_um,351716
 slice_encoder_pairs_dropped,bench_cycles_per_block,8
 slice_encoder_pairs_dropped,cell_area_um2,7802.95
 slice_encoder_pairs_dropped,core_area_um2,25872.6
