@@ -7,6 +7,32 @@ Every figure of the delivered layout below comes from run signoff-7 and from the
 
 Release 1.1 is release 1.0 with one register change: a write clears ``PEAK_FULLNESS`` (interface document, section Clearing PEAK_FULLNESS). It was made as an ECO on the routed database of release 1.0, which added 21 cells and routed 51 nets again, and moved no cell, pin or clock tree cell and no wire on M7 to M9. Its LEF abstract and its chain order file are those of release 1.0, byte for byte, and the clock insertion, skew, port budgets, drop and test procedures below hold for it unchanged (run peak-clear-1). Its GDS, netlist, SPEF, timing models and constraints are its own, built by ``make signoff`` from the ECO's database into ``build/peak_clear/handoff`` and read back as those of release 1.0.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with its reset ports, BIST request, stopped status and TAP crossings repaired, in a new full build of the same grade. For the chip it changes no pin, no bump and no outline, and the LEF abstract is release 1.3's byte for byte. Every other view is new.
+
+.. table:: What changes for the chip in release 1.6
+
+   ==========================  ==========================================  ==========================================
+   item                        release 1.5                                 release 1.6
+   ==========================  ==========================================  ==========================================
+   ready and valid outputs     low from 6 to 8 ``clk`` cycles after the    low from the fall of the reset port, also
+   in a reset                  fall of the reset port                      for a pulse shorter than a ``clk`` cycle
+   BIST request                needed a ``tck`` edge after a run           starts at its Update-DR, ``tck`` may stop
+   ``SCAN_CFG`` bits 1 and 2   acted at once, unsynchronized               act within four ``clk`` or ``clk_reg``
+                                                                           cycles of their Update-DR
+   ``scan_en`` in shift        held by case analysis, untimed              timed with its 4 ns budget against the
+                                                                           shift clock, through a port buffer
+   ``clk`` insertion at SS     284.2 to 325.3 ps, skew 41.1 ps             278.2 to 321.5 ps, skew 43.3 ps
+   register clock at SS        314.5 to 322.9 ps                           311.8 to 319.4 ps
+   power at the workload       54.2 mW                                     54.1 mW
+   static drop at the          1.52% VSS, 1.08% VDD                        1.52% VSS, 1.10% VDD
+   workload
+   ==========================  ==========================================  ==========================================
+
+The fall of ``rst_n`` or ``reg_rst_n`` reaches the outputs that it closes through the clear of the reset synchronizer's release flops and a gate, without a clock edge. The sign-off's timer does not follow clear arcs, so these paths are not in the timing views. With the timer's clear arcs on, at SS with the sign-off's parasitics (run signoff-20's layout), they take 314 ps to ``pix_ready``, 342 ps to ``enc_valid`` and 246 to 264 ps to the AXI4-Lite ready and valid outputs and ``reg_irq``. A chip that samples these outputs on the edge right after a reset port falls must treat that sample as asynchronous. The tester must drive ``scan_en`` within 4 ns of the shift clock's mean arrival at the scan flops, as for ``scan_in``.
+
 Release 1.5
 -----------
 
@@ -322,7 +348,7 @@ Test hand-off
 Scan
 ^^^^
 
-The block has twelve scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 861 to 862 flops, and two lockup latches. To scan:
+The block has twelve scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 862 flops each, and two lockup latches. To scan:
 
 1. Take the TAP to Run-Test/Idle, load IR with SCAN_CFG (0010) and shift 111 into its 3-bit register. Bit 0 sets test mode, which replaces the synchronized resets by their raw ports and clocks the register domain with ``clk`` itself. Bits 1 and 2 keep the BIST controller and the AXI4-Lite port idle.
 2. Hold ``rst_n`` and ``reg_rst_n`` high, since in test mode they reach the flops directly.
