@@ -21,7 +21,8 @@ Release 1.6 is release 1.5 with its reset ports, BIST request, stopped status an
    in a reset                  fall of the reset port                      for a pulse shorter than a ``clk`` cycle
    BIST request                needed a ``tck`` edge after a run           starts at its Update-DR, ``tck`` may stop
    ``SCAN_CFG`` bits 1 and 2   acted at once, unsynchronized               act within four ``clk`` or ``clk_reg``
-                                                                           cycles of their Update-DR
+                                                                           cycles of the rising edge of ``tck``
+                                                                           that leaves their Update-DR
    ``scan_en`` in shift        held by case analysis, untimed              timed with its 4 ns budget against the
                                                                            shift clock, through a port buffer
    ``clk`` insertion at SS     284.2 to 325.3 ps, skew 41.1 ps             278.2 to 321.5 ps, skew 43.3 ps

@@ -125,7 +125,7 @@ Register interface
 
 The register interface is an AXI4-Lite slave with a 12-bit byte address and 32-bit data. ``clk_reg`` is ``clk`` divided by two inside the block, and every AXI4-Lite port is sampled and driven on its rising edge. Each rising edge of ``clk_reg`` is a rising edge of ``clk``, and its high phase is the first half of that ``clk`` cycle. ``reg_phase`` is high in each ``clk`` cycle that ends with a rising edge of ``clk_reg``, so a master on ``clk`` sees a transfer only at the end of a cycle in which ``reg_phase``, the valid and the ready are all high. Its inputs must be stable over both ``clk`` cycles of a ``clk_reg`` cycle. In test mode ``clk_reg`` is ``clk`` itself and ``reg_phase`` carries no meaning.
 
-The slave handles one transaction at a time. A write takes place once both its address and its data have been received, and its response follows. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``). While ``SCAN_CFG`` bit 2 of the TAP is set, the ready outputs stay low. The bit enters ``clk_reg`` through a synchronizer and acts within four ``clk_reg`` cycles of the Update-DR that changes it.
+The slave handles one transaction at a time. A write takes place once both its address and its data have been received, and its response follows. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``). While ``SCAN_CFG`` bit 2 of the TAP is set, the ready outputs stay low. The bit enters ``clk_reg`` through a synchronizer and acts within four ``clk_reg`` cycles of the rising edge of ``tck`` that leaves the Update-DR that changes it.
 
 ``reg_irq`` is a register on ``clk_reg`` that holds the OR of ``IRQ_STATUS & IRQ_ENABLE``, so it follows a change of either register one ``clk_reg`` cycle later.
 
@@ -188,7 +188,7 @@ Register map
 
 Address bits 1:0 are ignored. Bits that are not listed read as 0, and writes to them are ignored. ``wstrb`` acts on each byte of the RW registers. Writes to RO registers are ignored and get OKAY. Any write to a WC register gets OKAY and clears it, whatever ``wdata`` and ``wstrb`` hold. A read of any other word address returns 0 with SLVERR, and a write to it is ignored with SLVERR.
 
-In ``STATUS``, ``slice_open`` is 1 from the cycle after a slice's first pair is accepted to the cycle after its last pair is accepted. A read returns ``stopped`` and ``slice_open`` as they stand just before the rising edge of ``clk_reg`` at which ``rvalid`` rises, and ``bist_active`` as it stood one ``clk_reg`` cycle earlier.
+In ``STATUS``, ``slice_open`` is 1 from the second cycle after a slice's first pair is accepted through the first cycle after its last pair is accepted. A read returns ``stopped`` and ``slice_open`` as they stand just before the rising edge of ``clk_reg`` at which ``rvalid`` rises, and ``bist_active`` as it stood one ``clk_reg`` cycle earlier.
 
 In ``IRQ_STATUS``, ``slice_done`` is set when the word with ``enc_last`` is transferred, ``start_error`` when a pair with the slice-start mark arrives inside a slice, ``table_error`` when a rate-table write is refused, and ``pairs_dropped`` when ``DROPPED_PAIRS`` counts a dropped pair. ``slice_done`` is set on the second rising edge of ``clk_reg`` after the ``clk`` edge at which the word with ``enc_last`` is transferred. ``start_error`` is set on the edge at which a pair dropped on the same ``clk`` edge would be counted (section `Setting pairs_dropped`_). ``table_error`` is set on the edge at which the refused write's ``bvalid`` rises. Writing 1 to a bit with ``wstrb[0]`` set clears it. A bit that is set and cleared on the same ``clk_reg`` edge stays set. ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared by the register reset and keep their values through ``rst_n``. In releases 1.0 to 1.3 bit 3 of both registers reads 0 and a write to it is ignored.
 

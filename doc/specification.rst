@@ -318,7 +318,7 @@ Every flop on ``clk`` and ``clk_reg`` is a scan flop, except the TAP with the fl
 TAP
 ^^^
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which ``tap_trst_n`` and the Test-Logic-Reset state set to IDCODE. Both also clear ``SCAN_CFG`` and the BIST request. ``tap_tdo`` changes on the falling edge of ``tck``.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which ``tap_trst_n`` and the Test-Logic-Reset state set to IDCODE. Both also clear ``SCAN_CFG`` and the BIST request. ``SCAN_CFG``, BIST_RUN and the instruction register take their new value on the rising edge of ``tck`` that leaves Update-DR or Update-IR, half a ``tck`` period after the update edge of IEEE 1149.1. ``tap_tdo`` changes on the falling edge of ``tck``.
 
 .. table:: TAP instructions
 
@@ -344,7 +344,7 @@ The BIST runs March C- on all 11 macros in parallel, once with a solid backgroun
 
 Each read or write takes one cycle, so each background takes 10 x 256 = 2,560 cycles and the whole run 5,120 cycles plus a few cycles of start and drain, against the limit of 20,000. The 64-word rate table has its own 6-bit address counter, which counts up or down with the element, and is accessed only in the first 64 counts of each element. A macro fails when any of its reads differs from the expected word. The fail map gives macro numbers 0 to 7 for the line store (bank 0 bits 63:0 to 255:192, then bank 1), 8 and 9 for the rate buffer and 10 for the rate table.
 
-A run starts only while the encoder is stopped and ``SCAN_CFG`` bit 1 is 0. It waits for that otherwise. The request reaches the controller at the Update-DR itself, so ``tck`` may stop in Run-Test/Idle after it. ``SCAN_CFG`` bit 1 enters ``clk`` through three flops and acts within four ``clk`` cycles of its Update-DR. ``BIST_STATUS`` bit 0 (done) is 0 from the Update-DR that requests a run until that run ends. A TAP reset (``tap_trst_n``, or Test-Logic-Reset reached through ``tap_tms``) stops a waiting or running run with done at 0, and so does ``rst_n``. No run follows either until the host requests one. While a run is active, ``pix_ready`` is low. It leaves the checkerboard in the rate table (0x5555555 at even entries, 0xAAAAAAA at odd ones), and the table must be loaded again. While a run is active the rate table belongs to the BIST, so a register access to ``RATE_TABLE`` gets SLVERR and changes nothing, although the encoder counts as stopped.
+A run starts only while the encoder is stopped and ``SCAN_CFG`` bit 1 is 0. It waits for that otherwise. The request reaches the controller at the Update-DR itself, so ``tck`` may stop in Run-Test/Idle after it. ``SCAN_CFG`` bit 1 enters ``clk`` through three flops and acts within four ``clk`` cycles of the rising edge of ``tck`` that leaves its Update-DR. ``BIST_STATUS`` bit 0 (done) is 0 from the Update-DR that requests a run until that run ends. A TAP reset (``tap_trst_n``, or Test-Logic-Reset reached through ``tap_tms``) stops a waiting or running run with done at 0, and so does ``rst_n``. No run follows either until the host requests one. While a run is active, ``pix_ready`` is low. It leaves the checkerboard in the rate table (0x5555555 at even entries, 0xAAAAAAA at odd ones), and the table must be loaded again. While a run is active the rate table belongs to the BIST, so a register access to ``RATE_TABLE`` gets SLVERR and changes nothing, although the encoder counts as stopped.
 
 Release 1.1
 -----------
